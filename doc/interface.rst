@@ -1,0 +1,202 @@
+Sibia-NR interface
+==================
+
+This is what you see at the ports and registers of ``sibia_nr``. You program
+the tables and the stripe height over APB, set CTRL.ENABLE, and stream
+stripes in on ``s_axis``. Denoised rows come out on ``m_axis`` in order.
+
+Ports
+-----
+
+Every port is registered at the boundary: inputs go straight to a flop and
+outputs come straight from one. Each AXI4-Stream side has a two-entry skid
+buffer, so that ``tready`` is a register output.
+
+======================  ====  =====  =====  =====  ==================================================
+Port                    Dir   Width  Clock  Edge   Use
+======================  ====  =====  =====  =====  ==================================================
+``clk``                 in    1             north  Core clock, 909 ps
+``rst_n``               in    1      async  north  Core reset, active low
+``s_axis_tdata``        in    64     clk    west   4 pixels, pixel ``k`` in bits ``16k+9`` to ``16k``
+``s_axis_tvalid``       in    1      clk    west
+``s_axis_tlast``        in    1      clk    west   Ends each 16-beat row
+``s_axis_tuser``        in    1      clk    west   Marks the first beat of a stripe
+``s_axis_tready``       out   1      clk    west
+``m_axis_tdata``        out   64     clk    east   4 pixels, upper 6 bits of each slot zero
+``m_axis_tvalid``       out   1      clk    east
+``m_axis_tlast``        out   1      clk    east   Ends each 8-beat row
+``m_axis_tuser``        out   1      clk    east   Marks the first beat of a stripe
+``m_axis_tready``       in    1      clk    east
+``pclk``                in    1             south  APB clock, 5 ns, asynchronous to ``clk``
+``presetn``             in    1      async  south  APB reset, active low
+``apb_paddr``           in    12     pclk   south  Byte address; bits 1 and 0 are ignored
+``apb_psel``            in    1      pclk   south
+``apb_penable``         in    1      pclk   south
+``apb_pwrite``          in    1      pclk   south
+``apb_pwdata``          in    32     pclk   south
+``apb_prdata``          out   32     pclk   south
+``apb_pready``          out   1      pclk   south
+``apb_pslverr``         out   1      pclk   south
+``scan_en``             in    1             north  Scan shift enable, 0 in functional use
+``scan_in``             in    8             north  One bit a chain
+``scan_out``            out   8             north  One bit a chain
+======================  ====  =====  =====  =====  ==================================================
+
+Input stream
+------------
+
+A stripe is ``H`` rows of 64 pixels, 16 beats a row, in row order. Bits 15
+to 10 of each pixel slot are ignored. The first beat of a stripe has TUSER
+set. Rows are framed by counting beats, and TLAST is checked against the
+count:
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+TLAST on beat 16 of a row                   Normal.
+TLAST on beat ``k`` < 16 (early)            The row ends there and is padded with beat ``k``. STATUS.
+                                            ERR_TLAST is set.
+No TLAST on beat 16 (late or missing)       The row ends at 16 beats. The beats that follow are
+                                            discarded up to and including the next beat with TLAST, and
+                                            for each full 16 beats discarded one repeat of the row just
+                                            ended is inserted. STATUS.ERR_TLAST is set. One bad row never
+                                            shifts the rows after it.
+TUSER on a beat inside a stripe             The stripe ends. A partial row is padded with its last beat,
+                                            and the missing rows repeat the last complete row, so the
+                                            stripe still has ``H`` rows of output. STATUS.ERR_TUSER is
+                                            set. The beat with TUSER starts the next stripe.
+A beat without TUSER outside a stripe       Discarded.
+==========================================  ===========================================================
+
+``s_axis_tready`` is low while the core is in reset, during the clear that
+follows each core reset, and while CTRL.ENABLE is 0 outside a stripe. It is
+also low while the input FIFO is full, which happens when the line buffer has
+no free row.
+
+Output stream
+-------------
+
+Each stripe gives ``H`` rows of 32 pixels, 8 beats a row, in row order. TUSER
+is set on the first beat of row 0 and TLAST on the last beat of every row.
+``m_axis_tready`` low holds the output, and the pipeline stops once the
+aggregation ring has no free rows. No data are lost to back pressure on
+either side.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not named read as 0 and are ignored on
+write.
+
+=======  ============  ======  ===========  ==================================================================
+Address  Name          Access  Reset        Fields
+=======  ============  ======  ===========  ==================================================================
+0x000    ID            RO      0x534E5201   Block identifier and version
+0x004    CTRL          RW      0            [0] ENABLE
+0x008    STATUS        RO/W1C  0            [0] BUSY (RO), [1] ERR_TLAST, [2] ERR_TUSER, [31:16] DROPS
+0x00C    HEIGHT        RW      64           [11:0] stripe height ``H`` in rows
+0x010    WEIGHT_SHIFT  RW      32           [5:0] ``WS``, the weight scale
+0x100    NOISE[i]      RW      none         [11:0] noise deviation for DC level ``i``, at 0x100 + 4i, i = 0 to 63
+0x200    GAIN[i]       RW      none         [7:0] Wiener gain for ratio index ``i``, at 0x200 + 4i, i = 0 to 63
+=======  ============  ======  ===========  ==================================================================
+
+STATUS.BUSY is 1 from the first beat of a stripe until the last beat of its
+output has been taken, and during the clear after a core reset. ERR_TLAST and
+ERR_TUSER are sticky and cleared by writing 1. DROPS counts the contributions
+dropped at a full weight sum and stops at 65,535. Writing 1 to bit 31 clears
+it. If a clear and a drop fall in the same core cycle, the clear wins and
+that drop is not counted.
+
+Access rules:
+
+=============================================================  ==================================================
+Access                                                         Outcome
+=============================================================  ==================================================
+Read of any mapped register                                    Data, OKAY, at any time. Reads have no side effect.
+Write to CTRL or STATUS                                        Takes effect, OKAY, at any time.
+Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 0   Takes effect, OKAY.
+Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 1   PSLVERR, nothing changes.
+Write to HEIGHT of a value that is not a multiple of 4 from    PSLVERR, nothing changes.
+16 to 4092, or to WEIGHT_SHIFT of a value above 63
+Write to ID                                                    PSLVERR, nothing changes.
+Any access to an unmapped address                              PSLVERR, read data 0.
+Any access while the core is in reset                          PSLVERR, nothing changes.
+=============================================================  ==================================================
+
+BUSY is judged in the core cycle in which the core performs the access. A
+write performed in the same cycle as the first beat of a stripe is accepted
+and applies to that stripe.
+
+Clearing CTRL.ENABLE takes effect at the end of the stripe in progress. The
+stripe completes, and ``s_axis_tready`` then stays low until ENABLE is set
+again.
+
+APB timing
+----------
+
+An access to the core domain crosses with a four-phase request and
+acknowledge. ``apb_pready`` is low in the first cycle of the access phase and
+rises, with ``apb_prdata`` and ``apb_pslverr`` valid, once the acknowledge
+returns, about 4 to 6 ``pclk`` cycles later. While the core is in reset, as
+seen through a synchronizer, an access ends with PSLVERR in its first access
+cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and acts synchronously,
+through a two-flop synchronizer in its own domain. Hold each reset low for at
+least four cycles of its clock, with the clock running.
+
+The reset acts from the third rising edge of its clock counted from the first
+edge that samples the pin low. Until then the logic behind the port runs on,
+and a transfer on the first two edges is taken at the port and then lost with
+the reset. From the third edge on, ``s_axis_tready`` and ``m_axis_tvalid``
+(core) or ``apb_pready`` (APB) are low. After the pin rises, the domain leaves
+reset on the third rising edge counted from the first edge that samples the
+pin high.
+
+==============================  ================================================================================
+Event                           Outcome
+==============================  ================================================================================
+Core reset alone                The pipeline is emptied and the stripe in flight is dropped. ``s_axis_tready``
+                                and ``m_axis_tvalid`` are low during the reset. CTRL, HEIGHT, WEIGHT_SHIFT and
+                                STATUS return to their reset values. The tables keep their contents. After the
+                                reset, the core clears the aggregation banks for 128 cycles, and
+                                ``s_axis_tready`` then stays low until software sets CTRL.ENABLE. Input beats
+                                are then discarded until one with TUSER set.
+APB reset alone                 The APB interface returns to idle. The core runs on with its registers and
+                                tables unchanged. An access that was in flight is abandoned. Whether its
+                                write was performed is free, and the core completes the handshake on its own.
+Core reset during an APB        The access ends with PSLVERR. A write may or may not have been performed
+access                          before the reset; registers with a reset return to their reset values, and a
+                                table write may or may not have landed. A core reset too short for the APB
+                                side to see still ends the access with PSLVERR and no effect, by the
+                                stale-request rule below.
+First access after core reset   Normal, once the APB side has seen the core leave reset, which takes up to
+                                three ``pclk`` cycles. An access before that ends with PSLVERR.
+First access after APB reset    Normal.
+==============================  ================================================================================
+
+Stale-request rule. The core's request synchronizer flops have no reset, so
+that they follow the request during a core reset. After its reset ends, the
+core treats a request that is already high as stale: it returns the
+acknowledge with an error flag and does nothing else. It acts on a request
+only after it has seen the request low.
+
+Order between the interfaces
+----------------------------
+
+=============================================  =============================================================
+Meeting                                        Outcome
+=============================================  =============================================================
+Table or geometry write and a stripe start     Decided by BUSY in the cycle in which the core performs the
+                                               write, as above.
+CTRL.ENABLE cleared during a stripe            The stripe completes.
+DROPS clear and a drop in the same cycle       The clear wins.
+STATUS write and a new error in the same       The new error stays set.
+cycle
+Back pressure on ``m_axis``                    Output and then the pipeline stop; the input stops once its
+                                               FIFO is full. Results do not change.
+Input starved                                  The pipeline waits at a slot boundary. Results do not change.
+=============================================  =============================================================

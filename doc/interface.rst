@@ -65,8 +65,20 @@ TUSER on a beat inside a stripe             The stripe ends. A partial row is pa
                                             and the missing rows repeat the last complete row, so the
                                             stripe still has ``H`` rows of output. STATUS.ERR_TUSER is
                                             set. The beat with TUSER starts the next stripe.
-A beat without TUSER outside a stripe       Discarded.
+A beat without TUSER outside a stripe       Discarded, with no error.
 ==========================================  ===========================================================
+
+Some cases combine these rules:
+
+* The discarded beats after a missing TLAST are counted up to and including
+  the beat with TLAST, and the repeats stop once the stripe has ``H`` rows.
+* TUSER during such a discard ends the stripe at once (no partial row) and
+  starts the next one.
+* A missing TLAST on the last row of a stripe sets ERR_TLAST, the stripe is
+  complete, and the beats that follow are discarded until the next TUSER.
+* A row padded because of TUSER does not set ERR_TLAST.
+* After TUSER inside a stripe, the missing rows repeat the last row, padded or
+  not.
 
 ``s_axis_tready`` is low while the core is in reset, during the clear that
 follows each core reset, and while CTRL.ENABLE is 0 outside a stripe. It is
@@ -86,7 +98,7 @@ Registers
 ---------
 
 Registers are 32 bits wide. Bits not named read as 0 and are ignored on
-write.
+write, except that HEIGHT and WEIGHT_SHIFT check the whole written word.
 
 =======  ============  ======  ===========  ==================================================================
 Address  Name          Access  Reset        Fields
@@ -116,8 +128,8 @@ Read of any mapped register                                    Data, OKAY, at an
 Write to CTRL or STATUS                                        Takes effect, OKAY, at any time.
 Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 0   Takes effect, OKAY.
 Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 1   PSLVERR, nothing changes.
-Write to HEIGHT of a value that is not a multiple of 4 from    PSLVERR, nothing changes.
-16 to 4092, or to WEIGHT_SHIFT of a value above 63
+Write to HEIGHT of a 32-bit value that is not a multiple of   PSLVERR, nothing changes.
+4 from 16 to 4092, or to WEIGHT_SHIFT of a value above 63
 Write to ID                                                    PSLVERR, nothing changes.
 Any access to an unmapped address                              PSLVERR, read data 0.
 Any access while the core is in reset                          PSLVERR, nothing changes.
@@ -137,7 +149,8 @@ APB timing
 An access to the core domain crosses with a four-phase request and
 acknowledge. ``apb_pready`` is low in the first cycle of the access phase and
 rises, with ``apb_prdata`` and ``apb_pslverr`` valid, once the acknowledge
-returns, about 4 to 6 ``pclk`` cycles later. While the core is in reset, as
+returns, 3 or 4 ``pclk`` cycles later, so a transfer takes 5 or 6 ``pclk``
+cycles with its setup cycle. While the core is in reset, as
 seen through a synchronizer, an access ends with PSLVERR in its first access
 cycle.
 
@@ -171,8 +184,9 @@ APB reset alone                 The APB interface returns to idle. The core runs
 Core reset during an APB        The access ends with PSLVERR. A write may or may not have been performed
 access                          before the reset; registers with a reset return to their reset values, and a
                                 table write may or may not have landed. A core reset too short for the APB
-                                side to see still ends the access with PSLVERR and no effect, by the
-                                stale-request rule below.
+                                side to see still ends the access with PSLVERR, by the stale-request rule
+                                below. Such an access has no effect unless the core performed it before
+                                the reset began.
 First access after core reset   Normal, once the APB side has seen the core leave reset, which takes up to
                                 three ``pclk`` cycles. An access before that ends with PSLVERR.
 First access after APB reset    Normal.

@@ -139,11 +139,16 @@ For each of the 512 Haar coefficients ``h`` of the group:
 
 * ``q = min(63, floor(|h| R / 8192))``, the ratio ``|h|/sigma`` in steps of
   1/8
-* ``g = GAIN[q]``, an 8-bit gain in units of 1/256
-* ``h' = sat16(rs(h g, 8))``
+* ``g = GAIN[q]``, an 8-bit gain in units of 1/256, where 255 stands for
+  exactly one
+* ``h' = sat16(rs(h g', 8))``, with ``g' = 256`` for ``g = 255`` and
+  ``g' = g`` otherwise
 
-``S``, the sum of ``g^2`` over the 512 coefficients, is at most 33,292,800
-and fits 25 bits.
+Without the full-scale rule the DC term, whose ratio always falls in step 63,
+would lose 1/256 of its value, and a white stripe would come back at 1019.
+
+``S``, the sum of ``g^2`` (of the table values) over the 512 coefficients, is
+at most 33,292,800 and fits 25 bits.
 
 Inverse transform
 -----------------
@@ -177,8 +182,8 @@ gains, scaled by the programmed WEIGHT_SHIFT (``WS``) and rounded into a
   5 fraction bits), giving ``(1 + f/32) 2^e``; rounding up to 2.0 moves
   ``e`` up by one
 * the stored float has a 4-bit biased exponent ``E = e + 10`` and the 5-bit
-  fraction ``f``. An ``e`` below -10 is stored as ``E = 0, f = 0``, and an
-  ``e`` above 5 as ``E = 15, f = 31``
+  fraction ``f``. The clamps apply after rounding: an ``e`` below -10 is
+  stored as ``E = 0, f = 0``, and an ``e`` above 5 as ``E = 15, f = 31``
 
 In stage 4 the float is turned into the integer contribution weight
 ``w = clamp(floor((1 + f/32) 2^(E-10) + 1/2), 1, 31)``. Weights never reach
@@ -189,7 +194,9 @@ sticky bits (A. I. Grushin, *Methods for raising the speed of a
 floating-point adder conforming to the ANSI/IEEE standard*, section 4.1,
 rounding methods). In hardware, with ``L = floor(log2 X)``, the quotient
 ``floor(2^(L+7) / X)`` has 7 bits, and its low bit with the sticky remainder
-decides the rounding.
+decides the rounding. When ``X`` is a power of two the quotient is 128, the
+result is exact and ``e = WS - L``. A tie cannot occur, because ``X`` is an
+integer: ``F`` is either exact or leaves a remainder.
 
 Aggregation
 -----------
@@ -197,8 +204,9 @@ Aggregation
 Each pixel of each of the 8 patches, at stripe row ``R`` and output column
 ``Cc``, adds ``w`` to the pixel's weight sum and ``w p`` to its weighted-pixel
 sum. A contribution is dropped when ``R`` is outside 0 to H-1 or ``Cc`` is
-outside 0 to 31. It is also dropped, and counted in STATUS.DROPS, when it
-would carry the pixel's weight sum past 2,047. The weighted-pixel sum then
+outside 0 to 31, and such a drop is not counted. It is also dropped, and
+counted in STATUS.DROPS, when it would carry the pixel's weight sum past 2,047
+(a sum may reach exactly 2,047). The weighted-pixel sum then
 never exceeds 2,047 x 1,023 and fits 21 bits.
 
 Because of that drop, the order of contributions matters. They are made in

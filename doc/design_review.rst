@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below gives the failing case, its
+severity, the fix now in the specification, and the testbench run or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``), and
+cases by their folder under ``tests/cases/``. A second reading of the plan
+added findings 14 to 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Aggregation banks hold old sums after power-up or a core reset in
+       mid-stripe, and contributions to rows outside the stripe land in ring
+       slots that later rows reuse.
+     - Serious
+     - All 512 words are cleared after each core reset before
+       ``s_axis_tready`` rises, each word is cleared as it is read, and
+       contributions outside rows 0 to H-1 and columns 0 to 31 are dropped.
+     - ``test=core_reset`` (case ``first_after_reset``), ``test=basic``
+       (two stripes back to back, H = 20)
+   * - 2
+     - In patch-major order overlapping patches hit the same aggregation word
+       2 to 14 cycles apart, so a bypass of the last write alone loses sums.
+     - Serious
+     - Every read is compared with every write in flight and takes the
+       newest, and the emission order is fixed in the specification.
+     - Case ``bypass`` (matches at dy = +2, +4, +6), every case
+   * - 3
+     - A band's first window (36 cycles on four banks) does not fit the 10
+       spare cycles of a slot, giving about 84 cycles a group.
+     - Serious
+     - A shadow window is preloaded with the next band's first window and
+       swapped in at the band boundary.
+     - ``test=workload``, FIGURE group_cycles at most 80
+   * - 4
+     - 32 bits a pixel hold neither a float sum nor a useful fixed-point one
+       at 288 contributions, and a weight that rounds to zero gives a zero
+       divisor.
+     - Serious
+     - Exact integer sums (11-bit weight, 21-bit weighted pixel), integer
+       weights 1 to 31 from WEIGHT_SHIFT, and a contribution that would pass
+       2,047 is dropped and counted.
+     - Cases ``flat_top`` and ``dense_drop`` (STATUS.DROPS)
+   * - 5
+     - A core reset shorter than two ``pclk`` periods during an APB access is
+       missed by the APB side, which then waits forever.
+     - Serious
+     - After its reset the core acknowledges a request that is already high
+       with an error flag and no effect.
+     - ``test=core_reset``
+   * - 6
+     - A black stripe or a zero noise entry makes sigma or the sum of squared
+       gains zero, and the reciprocal is undefined.
+     - Serious
+     - Both are clamped to at least 1.
+     - Case ``black``
+   * - 7
+     - A lost or extra TLAST shifts every later row, or hangs on a missing
+       stripe end.
+     - Serious
+     - Rows are framed by beat count and checked against TLAST, and TUSER in
+       mid-stripe ends the stripe.
+     - ``test=framing``
+   * - 8
+     - A shift test that assumes every chain inverts fails on chains of even
+       length, because the scan flop's QN follows SI inverted.
+     - Minor
+     - The shift simulation predicts each chain's output from the stitched
+       netlist and the cell models.
+     - Scan shift simulation (after stitching)
+   * - 9
+     - The ports stay open for two edges after the reset pin falls.
+     - Minor
+     - The interface specification states the edge at which the ports close
+       and a minimum pulse width of four cycles.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - 10
+     - Array flops undercounted (8,000 against about 16,000).
+     - Minor
+     - The count and the cell estimate (59,500) were corrected.
+     - First synthesis, cell count by unit
+   * - 11
+     - The inverse passes overflow 16 bits: a white group with one black
+       match, hard-thresholded, gives about 44,800 at the black patch's DC.
+     - Serious
+     - Every pass saturates to 16 bits after its rounding.
+     - Cases ``white_black_hard`` and ``white_black_smooth``
+   * - 12
+     - The cell estimate was stated twice and left out the clock tree and
+       hold buffers.
+     - Minor
+     - One estimate, and the outline is set at RTL freeze from the placed
+       area.
+     - First placement, cell count and utilization
+   * - 13
+     - The reason given for 8 lanes was wrong: 9 lanes also fit the stack
+       port budget.
+     - Minor
+     - The specification gives the matcher's 80 candidates a cycle each as
+       the reason.
+     - ``test=workload``, FIGURE group_cycles
+   * - 14
+     - Inverse-DCT results below 0 wrap the 21-bit weighted-pixel sum: a
+       black pixel beside an edge comes out white.
+     - Serious
+     - Each reconstructed pixel is clamped to 0 to 1,023 before the weight
+       multiply, in the RTL and the model.
+     - Case ``edge_undershoot``
+   * - 15
+     - The input ring frees rows that stage 2 still fetches for the previous
+       band's last group, so a patch may read a newer row.
+     - Serious
+     - A band's oldest four rows are released only when stage 2 has fetched
+       the last row of the band's last group.
+     - ``test=workload`` and ``test=basic`` at full input rate
+   * - 16
+     - After a core reset alone, CTRL.ENABLE and H are undefined and what
+       the input does is open.
+     - Serious
+     - Reset values are specified (ENABLE 0, HEIGHT 64, WEIGHT_SHIFT 32),
+       ``s_axis_tready`` stays low while ENABLE is 0 outside a stripe, and
+       clearing ENABLE acts at the end of the stripe.
+     - ``test=core_reset``, ``test=registers``
+   * - 17
+     - A missing TLAST and an overlong row cannot both be handled by one
+       natural reading of "cut at 16 beats".
+     - Serious
+     - After 16 beats without TLAST the beats are discarded through the next
+       TLAST, and one repeat of the row is inserted for each full 16
+       discarded.
+     - ``test=framing``
+   * - 18
+     - A reset request synchronizer reads 0 after a short core reset, so a
+       stale request is taken as new and performed.
+     - Serious
+     - The request synchronizer flops have no reset and follow the request
+       during the core reset.
+     - ``test=core_reset``

@@ -227,9 +227,12 @@ Throughput figure
 -----------------
 
 ``group_cycles``, the mean core cycles per group in a stripe's steady part,
-is measured at the output as ``(t(H-12) - t(0)) / (2 (H-12))``, where
-``t(r)`` is the cycle of the first beat of output row ``r``. Between those
-two rows the stripe produces ``2 (H-12)`` groups. The limit is 80.
+is measured at the output as ``(t(H-16) - t(0)) / (2 (H-16))``, where
+``t(r)`` is the cycle of the first beat of output row ``r``. Rows 0 and H-16
+become complete when bands 8 and H-8 leave stage 4, and the stripe produces
+``2 (H-16)`` groups between them. Row H-12 would be the wrong end point,
+because rows H-12 to H-1 all complete with the stripe's last group and queue
+at the output. The limit is 80.
 
 Pipeline and schedule
 ---------------------

@@ -361,11 +361,12 @@ module aggregate (
             freed_rows    <= 12'd0;
             stripe_open   <= 1'b0;
         end else begin
-            // Complete rows up to y-8 after band y, or all rows after the last group
+            // Complete rows up to y-5 after band y, or all rows after the last group
+            // Band y+4 reaches rows from y-4 on, so nothing more lands below that.
             if (sum_group_end && finish_last) begin
                 complete_rows <= {1'b0, cfg_height};
             end else if (sum_group_end && finish_band_end && (finish_band >= 12'd8)) begin
-                complete_rows <= {1'b0, finish_band} - 13'd7;
+                complete_rows <= {1'b0, finish_band} - 13'd4;
             end
 
             if (reader_issue) begin

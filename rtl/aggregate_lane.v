@@ -49,11 +49,12 @@ module aggregate_lane (
         end
     end
 
-    // Zero the weight of a clear, so that it adds nothing to the zero bypass
+    // Zero the weight and pixels of a clear, so that it adds nothing to the zero bypass
+    // The pixels are zeroed too because the clear after reset carries no pixel data.
     always @(posedge clk) begin
         read_clear   <= op_clear;
         read_address <= op_address;
-        read_pixels  <= op_pixels;
+        read_pixels  <= op_clear ? 20'd0 : op_pixels;
         read_weight  <= op_clear ? 5'd0 : op_weight;
     end
 

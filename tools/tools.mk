@@ -1,0 +1,58 @@
+# Tool commands and the rules that run them
+
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Synthesis
+SYN = gatesyn
+SYN_SCRIPT = tools/synth.tcl
+
+$(NETLIST): $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/synth.sum
+	mkdir -p $(SYN_DIR)
+	$(SYN) $(SYN_SCRIPT) $(SYN_DIR) $(RTL) 2>&1 | tee $(SYN_DIR)/synth.log
+
+# Cell counts by unit
+# This run keeps the parts and units apart, so its netlist is for counting
+# only and never goes to layout.
+UNIT_MODULES = nr_front nr_transform nr_back nr_control axis_in line_buffer block_match patch_fetch \
+	nr_sequencer dct_fwd group_filter dct_inv aggregate normalize axis_out apb_slave apb_crossing nr_regs
+
+$(SYN_DIR)/units/units.log: $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/synth.sum
+	mkdir -p $(SYN_DIR)/units
+	SYNTH_KEEP="$(UNIT_MODULES)" $(SYN) $(SYN_SCRIPT) $(SYN_DIR)/units $(RTL) 2>&1 | tee $@.new
+	mv $@.new $@
+
+# Simulation
+SIM = poppy sim
+SIM_FLAGS = --threads $(TOOL_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1
+SIM_TEST ?= +test=basic
+
+$(SIM_DIR)/bench.log: $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/bench.sum $(SIM_CELLS)
+	mkdir -p $(SIM_DIR)
+	$(SIM) $(SIM_FLAGS) $(RTL) $(MACRO_MODELS) $(SIM_CELLS) $(BENCH) $(SIM_TEST) 2>&1 | tee $@.new
+	tail -n 1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+
+# Equivalence
+# The checker refuses a path through a link and inputs in its working
+# folder, so it runs in the real build folder with its inputs in in/.
+EQ = eqcheck
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
+EQ_WALL_S = 1800
+
+$(EQ_DIR)/pass: $(EQ_NETLIST) $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/eqcheck.sum
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) $(MACRO_MODELS)
+	python3 tools/eqcheck_job.py --top $(TOP) --netlist $(EQ_NETLIST) --folder $(EQ_DIR) \
+	  --hints $(SYN_DIR)/stages --threads $(TOOL_THREADS) --wall $(EQ_WALL_S) $(EQ_LIBS)
+	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+
+# Place and route
+PNR = laypnr -no_init -no_splash -exit

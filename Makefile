@@ -1,0 +1,130 @@
+# Sibia-NR build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP = sibia_nr
+RTL = $(sort $(wildcard rtl/*.v))
+MACROS = fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64
+MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
+BENCH = tb/sibia_nr_tb.sv
+BENCH_TOP = sibia_nr_tb
+CONFIG = signoff/sibia_nr.toml
+
+# Build folders
+STAMP_DIR = build/stamps
+SYN_DIR = build/syn
+SIM_DIR = build/sim
+SIM_CELLS = build/sim/asap7_icg_L.v
+CI_DIR = build/ci
+EQ_DIR = $(CI_DIR)/eqcheck
+
+# Names shared with the layout stages
+NETLIST = $(SYN_DIR)/$(TOP).v
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+PNR_DIR = build/pnr
+TOOL_THREADS = 4
+LAYOUT_THREADS = 4
+PLACED_DEF ?= $(PNR_DIR)/place/$(TOP).def
+PLACED_NETLIST ?= $(PNR_DIR)/place/$(TOP).v
+EQ_NETLIST = $(PLACED_NETLIST)
+
+.PHONY: all model cases sim synth units eqcheck early rtl_checks ci signoff clean FORCE
+all: synth
+
+# Content stamps
+# A stamp is rewritten only when the content of its files changes, so a
+# fresh checkout does not redo stages whose inputs are the same.
+STAMP_FILES_rtl = $(RTL) $(MACRO_MODELS)
+STAMP_FILES_synth = tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+STAMP_FILES_eqcheck = tools/eqcheck_job.py tools/tools.mk
+STAMP_FILES_bench = $(BENCH) $(wildcard tests/cases/*/*)
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+FINAL_TARGETS ?= final
+
+# The placement stage writes its DEF and netlist beside its database
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place/$(TOP).odb ;
+
+# Reference model and test cases
+model cases:
+	python3 tests/gen_cases.py
+
+# One bench run in the simulator
+sim: $(SIM_DIR)/bench.log
+
+$(SIM_CELLS): scripts/sim_cells.sh
+	scripts/sim_cells.sh
+
+# Synthesis
+synth: $(NETLIST)
+
+units: $(SYN_DIR)/units/units.log
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(EQ_DIR)/pass
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+# Sign-off checks on the sources
+CI_ONLY = lock,design,bench,mutants
+
+rtl_checks:
+	signoff run $(CONFIG) -j $(TOOL_THREADS) --only $(CI_ONLY) --out $(CI_DIR)/rtl
+
+# Continuous integration
+# The source checks run beside the layout checks, two jobs of four threads.
+# Every check runs even when an earlier one fails, but those that need the
+# placed design are counted as failed without running once placement fails.
+CI_CHECKS = place eqcheck early check_floorplan
+CI_NEEDS_PLACE = eqcheck early check_floorplan
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/results $(CI_DIR)/rtl_checks.result
+	@echo "ci: rtl_checks in the background, log in $(CI_DIR)/rtl_checks.log"
+	@( start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory rtl_checks > $(CI_DIR)/rtl_checks.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result rtl_checks $$(( $$(date +%s) - start ))" > $(CI_DIR)/rtl_checks.result ) & \
+	placed=1; \
+	for check in $(CI_CHECKS); do \
+	  start=$$(date +%s); \
+	  if [ $$placed = 0 ] && [[ " $(CI_NEEDS_PLACE) " == *" $$check "* ]]; then \
+	    echo "ci: $$check not run, placement failed"; \
+	    echo "FAIL $$check 0" >> $(CI_DIR)/results; \
+	    continue; \
+	  fi; \
+	  echo "ci: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
+	  if [ $$check = place ] && [ $$result = FAIL ]; then placed=0; fi; \
+	  echo "ci: $$check $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$result $$check $$(( $$(date +%s) - start ))" >> $(CI_DIR)/results; \
+	done; \
+	wait; \
+	cat $(CI_DIR)/rtl_checks.log; \
+	if [ -f $(CI_DIR)/rtl_checks.result ]; then cat $(CI_DIR)/rtl_checks.result >> $(CI_DIR)/results; \
+	else echo "FAIL rtl_checks 0" >> $(CI_DIR)/results; fi; \
+	echo "ci: rtl_checks $$(cut -d' ' -f1 $(CI_DIR)/rtl_checks.result 2>/dev/null || echo FAIL)"; \
+	! grep -q '^FAIL' $(CI_DIR)/results
+
+# Full rebuild and sign-off
+SIGNOFF_SCRIPTS =
+
+signoff: $(NETLIST) $(FINAL_TARGETS)
+	signoff run $(CONFIG) -j $(TOOL_THREADS)
+	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+
+clean:
+	rm -rf $(STAMP_DIR) $(SYN_DIR) $(SIM_DIR) $(CI_DIR) $(PNR_DIR)

@@ -1,0 +1,190 @@
+Sibia-NR floorplan
+==================
+
+``sibia_nr`` is one flat block, 1.5 times as wide as tall, with its data
+flowing from west to east. Pixels enter on the west edge, pass the input
+banks, the matcher and the forward transform, cross the two group stacks with
+the group filter between them, and leave through the inverse transform, the
+aggregation banks and the output stream on the east edge. The floorplan puts
+each memory beside the logic that uses it and faces its pins that way.
+
+The layout stages are ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
+``flow/pdn.tcl`` and ``flow/place.tcl``, run in that order by
+``flow/flow.mk``. Each writes a database and a DEF to its own folder under
+``build/pnr/``. You run them with ``make floorplan``, ``make place`` and so
+on, and check the result with ``make check_floorplan``.
+
+Outline
+-------
+
+The die is sized at 46% utilization, counted as standard cells and macros
+over the core. The cell area is the netlist's with every flop counted as its
+scan twin, because the swap to scan flops follows the floorplan and adds about
+a quarter to each flop. Until the outline is frozen, it follows the netlist.
+To freeze it, you set ``OUTLINE_CELL_AREA`` in ``flow/flow.mk`` to the area
+that the floorplan stage printed.
+
+The core is inset by 1.728 um on the west and east and by 2.16 um on the
+south and north. The die height is rounded to 2.16 um (eight rows, and a whole
+number of M4 tracks), and the width to 1.728 um, which is a whole number of
+sites (0.054 um) and of M7 tracks (0.064 um). M7 runs north to south, so its
+tracks are columns, and the west and east edges lie on them.
+
+For the first full netlist, 18,757 um2 of cells with scan flops and
+5,680 um2 of macros, the outline is:
+
+=========  ===========  ===========  ============
+Area       Width (um)   Height (um)  Area (um2)
+=========  ===========  ===========  ============
+Die        288.576      192.240      55,476
+Core       285.120      187.920      53,580
+=========  ===========  ===========  ============
+
+Macros
+------
+
+The macros are found by master name. The four banks of a kind are placed in
+name order, and the two stacks are told apart by ``forward`` (or ``fwd``) and
+``filter`` (or ``flt``) in their instance names. The kit's fakeram pins are all
+on M4 along one edge, the west edge in R0, so the orientation sets which side
+the pins face. Every macro sits on the row grid and with its lower edge on a
+multiple of 2.16 um, so that its pins lie on M4 tracks.
+
+===================  =======================  ===========  ===========================================
+Macro                Master                   Orientation  Place
+===================  =======================  ===========  ===========================================
+Input banks 0, 1     ``fakeram7_128x64``      MY           West core edge, abutting, against the north
+                                                           core edge; pins east
+Input banks 2, 3     ``fakeram7_128x64``      MY           West core edge, abutting, against the south
+                                                           core edge; pins east
+Forward stack        ``fakeram7_64x256``      MY           West edge at 30% of the core width, mid
+                                                           height; pins east
+Filtered stack       ``fakeram7_64x256``      R0           West edge at 66% of the core width, mid
+                                                           height; pins west
+Aggregation banks    ``fakeregfile_128x64``   R0           Two columns at the east edge, two banks
+                                                           against the north core edge and two against
+                                                           the south; pins west
+===================  =======================  ===========  ===========================================
+
+For the outline above the macros stand at these places (lower left corner,
+in um):
+
+==========================  ========  ========
+Macro                       x         y
+==========================  ========  ========
+Input bank 0                1.728     168.480
+Input bank 1                1.728     146.880
+Input bank 2                1.728     23.760
+Input bank 3                1.728     2.160
+Forward stack               87.264    71.280
+Filtered stack              189.864   71.280
+Aggregation bank 0          251.748   155.520
+Aggregation bank 1          278.478   155.520
+Aggregation bank 2          251.748   2.160
+Aggregation bank 3          278.478   2.160
+==========================  ========  ========
+
+The split at 30% and 66% of the core width follows the logic that each region
+holds. The matcher, patch fetch and forward transform lie between the input
+banks and the forward stack. The group filter with its corner turns and
+tables, the largest array of flops, lies between the pin edges of the two
+stacks. The inverse transform and the aggregation lie east of the filtered
+stack, reaching its pins above and below it.
+
+Channels and keep-outs
+----------------------
+
+A macro is flush with a core edge or with another macro, or it leaves a
+channel of 14 um or more. Rows in a narrower channel get no taps. Rows are cut
+2 um clear of every macro, which is the keep-out. The channels are:
+
+* the pixel input channel between the two pairs of input banks, 101.5 um
+  high, which holds ``axis_in`` and takes the ``s_axis`` pins;
+* 18.37 um between the two columns of aggregation banks, which holds the
+  logic at the pins of the eastern column;
+* the pixel output channel between the northern and southern aggregation
+  banks, 119.8 um high, which takes the ``m_axis`` pins.
+
+Pins
+----
+
+===================================  =====  =========================================
+Ports                                Edge   Span
+===================================  =====  =========================================
+``s_axis_*``                         West   The pixel input channel
+``m_axis_*``                         East   The pixel output channel
+``apb_*``, ``pclk``, ``presetn``     South  Between the pin edges of the two stacks
+``clk``, ``rst_n``, ``scan_*``       North  Between the pin edges of the two stacks
+===================================  =====  =========================================
+
+Pins on the west and east edges are on M4, those on the south and north on
+M5.
+
+M7 reservation
+--------------
+
+The ISP top routes its buses on every third M7 track, counted from the die's
+west edge. The M7 tracks are at ``x = 0.016 + 0.064 k`` um, and the reserved
+ones are the third, sixth and so on, ``k = 2, 5, 8, ...``, that is
+``x = 0.144 + 0.192 n`` um. From the floorplan on, each of these carries a
+routing blockage of the wire width (0.032 um) over the whole die height.
+Signals route on M2 to M7 and keep off the blocked tracks.
+
+Power grid
+----------
+
+=====  ===========  ============  ========  ==============================================
+Layer  Direction    Width (um)    Pitch     Use
+=====  ===========  ============  ========  ==============================================
+M1     Horizontal   0.018         Row       Rails
+M2     Horizontal   0.018         Row       Rails
+M5     Vertical     0.12          5.376     Straps, crossing the macros' M4 supply pins
+M6     Horizontal   0.288         5.376     Straps
+M8     Horizontal   1.6           16.128    Straps, each over an M6 strap of its own net
+M9     Vertical     1.6           16.128    Straps and the block's supply pins
+=====  ===========  ============  ========  ==============================================
+
+VDD and VSS straps alternate at half the pitch. The pitches are multiples of
+0.192 um, three M7 tracks, so the grid repeats with the reservation.
+
+There are no M7 straps. M6 joins M8 through M7 pads, one track (0.032 um)
+wide and 0.214 um long, on every twelfth M7 track where an M6 strap lies under
+an M8 strap of the same net. No pad is on a reserved track, and each keeps the
+wire spacing (0.032 um) to the reserved track beside it. Each pad has three V6
+and three V7 cuts 0.08 um apart, above the 0.045 um spacing that the deck asks
+for. M8 meets M9 with a cut pitch of 0.114 um.
+
+Scan flops
+----------
+
+After the floorplan every ``DFFHQNx*`` flop is replaced by its ``SDFHx*``
+twin with the same name and nets. SE is on ``scan_en``, and SI is tied to VSS
+until placement stitches the chains.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF and fails on any miss of
+these rules:
+
+================  ==========================================================
+Check             Rule
+================  ==========================================================
+outline           Aspect 1.5 within 0.02, width on the site and M7 grids,
+                  height on the row grid
+utilization       Cells, taps and macros over the core, 43 to 56% once
+                  placed and repaired
+macro count       Four ``fakeram7_128x64``, two ``fakeram7_64x256``, four
+                  ``fakeregfile_128x64``
+macro site        Input banks on the west core edge, aggregation banks near
+                  the east one
+orientation       Pins facing as in the table of macros
+channels          Every gap between macros, and between a macro and the core
+                  edge, flush or 14 um at least
+keep-outs         No cell within 2 um of a macro
+pin sides         Each port on its edge
+routing layers    M2 to M7 in the flow settings, the limit's top layer
+M7 reservation    A blockage on every reserved track, and no supply shape on
+                  or beside one
+scan flops        Only scan flops, no plain flop or latch
+================  ==========================================================

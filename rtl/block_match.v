@@ -258,13 +258,17 @@ module block_match (
     end
 
     // Select the candidate rows, then its columns
-    reg [143:0] selected_row [0:3];
+    // Row and column indices past the window are never issued; they read zero
+    // so that no select reaches outside the arrays.
+    reg [191:0] selected_row [0:3];
     reg [191:0] candidate;
     reg [191:0] reference;
+    reg [3:0]   row_index;
 
     always @(*) begin
         for (row = 0; row < 4; row = row + 1) begin
-            selected_row[row] = window_row[candidate_row + row[3:0]];
+            row_index = candidate_row + row[3:0];
+            selected_row[row] = row_index < 4'd12 ? {48'd0, window_row[row_index]} : 192'd0;
             for (column = 0; column < 4; column = column + 1) begin
                 candidate[48*row + 12*column +: 12] = selected_row[row][12*(candidate_column + column[3:0]) +: 12];
                 reference[48*row + 12*column +: 12] = window_row[4 + row][12*(4 + column) +: 12];

@@ -27,7 +27,8 @@ module patch_fetch (
     wire       fetch_cycle = !slot_hold && stage2_valid && slot_cycle < 7'd64;
     wire [2:0] patch = slot_cycle[5:3];
     wire [2:0] patch_row = slot_cycle[2:0];
-    wire [7:0] offset = patch == 3'd0 ? 8'd0 : match_offsets[8*(patch - 3'd1) +: 8];
+    wire [63:0] patch_offsets = {match_offsets, 8'd0};
+    wire [7:0]  offset = patch_offsets[8*patch +: 8];
 
     // Locate the row, clamped to the stripe
     wire [13:0] row = {2'd0, band_row} + {{9{offset[7]}}, offset[7:4], 1'b0} + {11'd0, patch_row};

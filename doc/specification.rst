@@ -347,6 +347,38 @@ Clock gates sit behind the ``clock_gate`` wrapper on an ICG cell, with the
 test enable on ``scan_en``. They gate the transpose planes and corner turns by
 row, the matcher windows, the input FIFO and the tables.
 
+Size
+----
+
+The requirements estimated 52,000 placed cells and the plan 59,500. The first
+synthesis of the full design, at the 909 ps clock with registers kept by
+name, gives 97,570 cells, 28,970 of them flops, and 16,640 um2 of standard
+cells besides the macros. The planned size is therefore 98,000 cells before
+placement. ``LANES`` stays at 8, because fewer lanes miss the throughput
+target and more add area without throughput. No logic was added or removed
+to move the count.
+
+By unit, from a synthesis that keeps the units apart (98,902 cells in all):
+
+================  =================================================  =======
+Part              Units (cells)                                      Total
+================  =================================================  =======
+``nr_front``      ``block_match`` 15,126, ``line_buffer`` 2,067,     20,435
+                  ``axis_in`` 1,908, ``nr_sequencer`` 929,
+                  ``patch_fetch`` 402
+``nr_transform``  ``group_filter`` 36,402, ``dct_inv`` 14,682,       64,564
+                  ``dct_fwd`` 13,455
+``nr_back``       ``aggregate`` 6,777, ``normalize`` 2,334,          9,443
+                  ``axis_out`` 328
+``nr_control``    ``nr_regs`` 3,947, ``apb_slave`` 272,              4,412
+                  ``apb_crossing`` 154
+================  =================================================  =======
+
+The plan's table undercounted the transform most. Its eight shrink lanes
+(about 15,300 cells with their ratio multipliers and 64-entry gain selects),
+the two corner turns (about 12,600) and the two transpose planes (about
+8,600) are each as large as the plan's whole group stage.
+
 Units and their interfaces
 --------------------------
 

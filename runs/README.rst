@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow or the testbench that decided something.
+Figures are from the run's own reports. Setup slack is the worst at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, and hold the worst at FF.
+A dash means that the run did not reach that stage.
+
+==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
+Run                 Date        Stage reached        WNS (ps)  TNS     Hold     Overflow  DRC    Cell area (um2)
+==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
+`bench-01`_         2026-12-20  RTL testbench        n/a       n/a     n/a      n/a       n/a    n/a
+`place-01`_         2026-12-20  global placement     +22.9     0       -        0         -      18,712 (47% util.)
+`place-02`_         2026-12-20  global placement     +24.9     0       -        0         -      19,174 (47% util.)
+`eqcheck-01`_       2026-12-20  equivalence          n/a       n/a     n/a      n/a       n/a    n/a
+==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
+
+.. _bench-01: bench-01.rst
+.. _place-01: place-01.rst
+.. _place-02: place-01.rst
+.. _eqcheck-01: eqcheck-01.rst

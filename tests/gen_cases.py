@@ -424,6 +424,71 @@ def case_framing():
     expect(name, result.error_tlast and result.error_tuser, "framing errors not flagged")
 
 
+def case_framing_discard():
+    name = "framing_discard"
+    height = 36
+    clean = natural_image(48, 4 * model.OUTPUT_COLUMNS, 51)
+    noisy = add_noise(clean, signal_noise(10, 0), 52)
+
+    def normal(rows, first=False):
+        return [(data, beat == 15, first and index == 0 and beat == 0)
+                for index, row in enumerate(rows) for beat, data in enumerate(row)]
+
+    def unframed(rows):
+        return [(data, False, False) for row in rows for data in row]
+
+    def stream(image):
+        source = [[row_beats(row) for row in stripe_rows(image, stripe)] for stripe in range(3)]
+        beats = []
+
+        # Stripe A: discards of 20 and 32 beats, then one that fills the last row
+        first = source[0]
+        beats += normal(first[0:5], first=True)
+        beats += unframed(first[5:7])
+        beats += [(data, beat == 3, False) for beat, data in enumerate(first[7][:4])]
+        beats += normal(first[8:27])
+        beats += unframed(first[27:29])
+        beats += [(data, beat == 15, False) for beat, data in enumerate(first[29])]
+        beats += normal(first[30:35])
+        beats += unframed(first[35:37])
+        beats += [(data, beat == 3, False) for beat, data in enumerate(first[37][:4])]
+
+        # Stripe B: TLAST on its first beat, then TUSER inside a discard
+        second = source[1]
+        beats.append((second[0][0], True, True))
+        beats += normal(second[1:32])
+        beats += unframed(second[32:33])
+        beats += unframed([second[33][:7]])
+
+        # Stripe C: TLAST on beat 6 of the last row, then stray beats
+        third = source[2]
+        beats += normal(third[0:35], first=True)
+        beats += [(data, beat == 5, False) for beat, data in enumerate(third[35][:6])]
+        beats += [(data, beat == 2, False) for beat, data in enumerate(third[0][:3])]
+        return beats
+
+    config = model.Config(height=height, noise=noise_table(signal_noise(10, 0)),
+                          gain=wiener_gains())
+    beats = stream(noisy)
+    config.weight_shift = fit_weight_shift(config, beats)
+    result = build_case(name,
+                        "Three stripes, H = 36. In the first, row 5 has no TLAST and 20 beats "
+                        "are discarded up to a TLAST (row 6 repeats row 5), row 26 has no TLAST "
+                        "and 32 beats are discarded (rows 27 and 28 repeat it) while the first "
+                        "bands are fetched, and row 34 has no TLAST, so that the 16 beats "
+                        "discarded after it fill the last row and the 4 after those are stray. "
+                        "The second stripe has TLAST on its first beat, and row 32 has no TLAST "
+                        "and is followed by 7 discarded beats and the TUSER of the third stripe "
+                        "(rows 33 to 35 repeat row 32). Row 32 waits in the input FIFO for "
+                        "its ring slot, so the stripe ends with the FIFO full. That TUSER is "
+                        "the only one inside a stripe, so it alone sets ERR_TUSER. The third "
+                        "stripe ends with TLAST on beat 6 of its last row, and three stray "
+                        "beats follow.",
+                        config, beats, stream(clean))
+    expect(name, len(result.stripes) == 3, "the stream does not give three stripes")
+    expect(name, result.status == 0x6, "ERR_TLAST and ERR_TUSER not both flagged")
+
+
 CASES = (
     case_basic,
     case_first_after_reset,
@@ -435,6 +500,7 @@ CASES = (
     case_edge_undershoot,
     case_dense_drop,
     case_framing,
+    case_framing_discard,
     case_workload,
 )
 

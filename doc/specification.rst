@@ -347,6 +347,43 @@ Clock gates sit behind the ``clock_gate`` wrapper on an ICG cell, with the
 test enable on ``scan_en``. They gate the transpose planes and corner turns by
 row, the matcher windows, the input FIFO and the tables.
 
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the port registers, with a
+BUFx2 driver and a 10 fF load. Every port is registered, so the inside path
+is one wire and one flop:
+
+=================  ======  =============  ==========================================
+Interface          Mode    Outside delay  Inside, after 27 ps setup uncertainty
+=================  ======  =============  ==========================================
+``s_axis_*``       func    364 ps of 909  518 ps
+``m_axis_*``       func    409 ps of 909  473 ps
+``apb_*``          func    2.5 ns of 5    2.47 ns
+other ports        func    364 ps         518 ps
+every port         shift   4.0 ns of 10   5.97 ns
+=================  ======  =============  ==========================================
+
+The crossings between ``clk`` and ``pclk`` are bounded at one core period
+(909 ps), and their hold checks are dropped, because each one passes a
+two-flop synchronizer or is held stable by one.
+
+The input banks carry, per slot of 80 cycles, 64 cycles of patch fetch on 2
+or 3 banks (a patch row at an even column spans 2 or 3 words), 6 cycles of
+window step on all 4 banks, about 4.5 cycles of shadow-window preload on all
+4 banks (36 cycles spread over a band of 8 slots), and 8 input beats, each in
+one bank that the fetch leaves idle. The busiest bank is thus used for at most
+64 + 6 + 4.5 = 74.5 cycles of a slot. The stacks take 32 writes and 32 reads a slot on their
+single port, and each aggregation bank 64 read-modify-writes, 2 output reads
+and 2 clears.
+
+The outline follows from the placed area at 46% utilization, counted as
+standard cells and macros over the core, 1.5 times as wide as tall and
+snapped to the row grid (0.27 um rows in groups of eight) and the M7 track
+grid. With the first netlist's 18,757 um2 of cells (flops as their scan
+twins) and 5,680 um2 of macros, the die is 288.576 by 192.240 um. It is
+fixed at RTL freeze.
+
 Size
 ----
 

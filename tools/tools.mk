@@ -44,7 +44,9 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2
 	$(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 EQ_WALL_S = 1800
 
-$(EQ_DIR)/pass: $(EQ_NETLIST) $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/eqcheck.sum
+STAMP_FILES_equivalence = tools/eqcheck_job.py tools/tools.mk
+
+$(EQ_DIR)/pass: $(EQ_NETLIST) $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/equivalence.sum
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
@@ -56,3 +58,26 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/eqcheck.sum
 
 # Place and route
 PNR = laypnr -no_init -no_splash -exit
+
+# Scan shift simulation of the stitched netlist
+# The bench is written from the chain map and the stitched netlist.
+# SCAN_SIM_NETLIST may name another copy of that netlist to shift through it.
+SCAN_DIR = build/scan
+STITCH_NETLIST = $(PNR_DIR)/stitch/$(TOP).v
+SCAN_SIM_NETLIST ?= $(STITCH_NETLIST)
+SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+
+.PHONY: scan_sim
+scan_sim: $(SCAN_DIR)/scan_sim.log
+
+$(SCAN_DIR)/scan_shift_tb.sv $(SCAN_DIR)/cells.v &: scripts/scan_shift_bench.py $(PNR_DIR)/stitch/chains.txt $(STITCH_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift_bench.py --chains $(PNR_DIR)/stitch/chains.txt --netlist $(STITCH_NETLIST) \
+	  --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out-dir $(SCAN_DIR) $(SCAN_LIBS)
+
+$(SCAN_DIR)/scan_sim.log: $(SCAN_DIR)/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_SIM_NETLIST) $(MACRO_MODELS)
+	$(SIM) --threads $(TOOL_THREADS) -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed 1 \
+	  $(SCAN_DIR)/scan_shift_tb.sv $(SCAN_SIM_NETLIST) $(SCAN_DIR)/cells.v $(MACRO_MODELS) 2>&1 | tee $@.new
+	tail -n 1 $@.new | grep -qx 'SCAN SHIFT PASS'
+	mv $@.new $@

@@ -18,7 +18,7 @@ SYN_DIR = build/syn
 SIM_DIR = build/sim
 SIM_CELLS = build/sim/asap7_icg_L.v
 CI_DIR = build/ci
-EQ_DIR = $(CI_DIR)/eqcheck
+EQ_DIR = $(CI_DIR)/equivalence
 
 # Names shared with the layout stages
 NETLIST = $(SYN_DIR)/$(TOP).v
@@ -31,7 +31,7 @@ PLACED_DEF ?= $(PNR_DIR)/place/$(TOP).def
 PLACED_NETLIST ?= $(PNR_DIR)/place/$(TOP).v
 EQ_NETLIST = $(PLACED_NETLIST)
 
-.PHONY: all model cases sim synth units eqcheck early rtl_checks ci signoff clean FORCE
+.PHONY: all model cases sim synth units equivalence early rtl_checks ci signoff clean FORCE
 all: synth
 
 # Content stamps
@@ -39,7 +39,6 @@ all: synth
 # fresh checkout does not redo stages whose inputs are the same.
 STAMP_FILES_rtl = $(RTL) $(MACRO_MODELS)
 STAMP_FILES_synth = tools/synth.tcl tools/tools.mk $(SDC_FUNC)
-STAMP_FILES_eqcheck = tools/eqcheck_job.py tools/tools.mk
 STAMP_FILES_bench = $(BENCH) $(wildcard tests/cases/*/*)
 
 $(STAMP_DIR)/%.sum: FORCE
@@ -72,7 +71,7 @@ synth: $(NETLIST)
 units: $(SYN_DIR)/units/units.log
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -88,8 +87,8 @@ rtl_checks:
 # The source checks run beside the layout checks, two jobs of four threads.
 # Every check runs even when an earlier one fails, but those that need the
 # placed design are counted as failed without running once placement fails.
-CI_CHECKS = place eqcheck early check_floorplan
-CI_NEEDS_PLACE = eqcheck early check_floorplan
+CI_CHECKS = place equivalence early check_floorplan
+CI_NEEDS_PLACE = equivalence early check_floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)

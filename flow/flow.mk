@@ -24,12 +24,13 @@ define run_stage
 	bash -o pipefail -c '$(PNR) flow/$(2).tcl 2>&1 | tee $(PNR_DIR)/$(1)/$(2).log'
 endef
 
-.PHONY: floorplan scan pdn place check_floorplan layout_picture
+.PHONY: floorplan scan pdn place stitch check_floorplan layout_picture
 
 floorplan: $(PNR_DIR)/floorplan/sibia_nr.odb
 scan: $(PNR_DIR)/scan/sibia_nr.odb
 pdn: $(PNR_DIR)/pdn/sibia_nr.odb
 place: $(PNR_DIR)/place/sibia_nr.odb
+stitch: $(PNR_DIR)/stitch/sibia_nr.odb
 
 $(PNR_DIR)/floorplan/sibia_nr.odb: flow/floorplan.tcl flow/common.tcl $(NETLIST)
 	$(call run_stage,floorplan,floorplan)
@@ -43,6 +44,12 @@ $(PNR_DIR)/pdn/sibia_nr.odb: flow/pdn.tcl flow/common.tcl $(PNR_DIR)/scan/sibia_
 $(PNR_DIR)/place/sibia_nr.odb: flow/place.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) $(PNR_DIR)/pdn/sibia_nr.odb
 	$(call run_stage,place,place)
 
+$(PNR_DIR)/stitch/sibia_nr.odb: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) $(PNR_DIR)/place/sibia_nr.odb
+	$(call run_stage,stitch,scan_stitch)
+
+# The stitch stage writes its netlist and chain map beside its database
+$(PNR_DIR)/stitch/sibia_nr.v $(PNR_DIR)/stitch/chains.txt: $(PNR_DIR)/stitch/sibia_nr.odb ;
+
 check_floorplan: $(PNR_DIR)/place/sibia_nr.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place/sibia_nr.def \
 	  --flow flow/flow.mk --limits signoff/sibia_nr.limits.toml --platform $(PLATFORM_DIR)
@@ -50,3 +57,84 @@ check_floorplan: $(PNR_DIR)/place/sibia_nr.odb
 layout_picture: $(PNR_DIR)/place/sibia_nr.odb
 	LAYOUT_DEF=$(PNR_DIR)/place/sibia_nr.def LAYOUT_PNG=runs/sibia_nr_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
+
+# Clock tree, routing and the final design
+# Only one of these runs at a time, so each takes eight threads.
+.PHONY: cts route final check_m7_tracks clock_report views handoff layout_picture_routed
+
+ROUTE_THREADS = 8
+FINAL_DIR = $(PNR_DIR)/final
+VIEWS_DIR = $(PNR_DIR)/views
+HANDOFF_DIR = build/handoff
+
+cts: $(PNR_DIR)/cts/sibia_nr.odb
+route: $(PNR_DIR)/route/sibia_nr.odb
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check_m7_tracks
+
+$(PNR_DIR)/cts/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/cts/sibia_nr.odb: flow/cts.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+  $(PNR_DIR)/stitch/sibia_nr.odb
+	$(call run_stage,cts,cts)
+
+$(PNR_DIR)/route/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+  $(PNR_DIR)/cts/sibia_nr.odb
+	$(call run_stage,route,route)
+
+$(FINAL_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(FINAL_DIR)/sibia_nr.odb: flow/final.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+  $(PNR_DIR)/route/sibia_nr.odb
+	$(call run_stage,final,final)
+
+$(FINAL_DIR)/sibia_nr.def $(FINAL_DIR)/sibia_nr.v $(FINAL_DIR)/sibia_nr.spef: $(FINAL_DIR)/sibia_nr.odb ;
+
+$(PNR_DIR)/final.def: $(FINAL_DIR)/sibia_nr.def
+	cp $< $@
+
+# Stream the GDS, with the cells' layouts merged in
+$(PNR_DIR)/final.gds: flow/merge_gds.py $(FINAL_DIR)/sibia_nr.def
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DIR)/sibia_nr.def --platform $(PLATFORM_DIR) \
+	  --out $(FINAL_DIR)/sibia_nr.gds 2>&1 | tee $(FINAL_DIR)/merge_gds.log
+	cp $(FINAL_DIR)/sibia_nr.gds $@
+
+# Check that no wire sits on a reserved M7 track
+check_m7_tracks: $(FINAL_DIR)/sibia_nr.def
+	$(PYTHON) scripts/check_m7_tracks.py --def $< --platform $(PLATFORM_DIR) \
+	  --report $(FINAL_DIR)/m7_tracks.rpt --summary runs/m7_tracks.txt
+
+# Skew and insertion delay per clock, SS and FF, one corner per session
+clock_report: $(FINAL_DIR)/sibia_nr.odb $(FINAL_DIR)/sibia_nr.spef
+	for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FINAL_DIR)/clock_$$corner.rpt $(PNR) scripts/clock_report.tcl \
+	    2>&1 | tee $(FINAL_DIR)/clock_report_$$corner.log || exit 1; \
+	done
+	cat $(FINAL_DIR)/clock_ss.rpt $(FINAL_DIR)/clock_ff.rpt > runs/clock_report.txt
+
+# Hand-off views: LEF, netlist and SDC in one session, then Liberty one corner per session
+# The Liberty models' constraints leave out the port drivers, which the top brings itself.
+$(VIEWS_DIR)/sibia_nr_views.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/sibia_nr.lef: flow/views.tcl flow/common.tcl $(SDC_FUNC) $(FINAL_DIR)/sibia_nr.odb
+	$(call run_stage,views,views)
+
+$(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib: $(VIEWS_DIR)/sibia_nr_%.lib: flow/liberty.tcl \
+  $(VIEWS_DIR)/sibia_nr_views.sdc $(FINAL_DIR)/sibia_nr.odb $(FINAL_DIR)/sibia_nr.spef
+	bash -o pipefail -c 'VIEW_CORNER=$* $(PNR) flow/liberty.tcl 2>&1 | tee $(VIEWS_DIR)/liberty_$*.log'
+
+$(VIEWS_DIR)/sibia_nr.v $(VIEWS_DIR)/sibia_nr.sdc: $(VIEWS_DIR)/sibia_nr.lef ;
+
+views: $(VIEWS_DIR)/sibia_nr.lef $(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib
+
+handoff: final views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/sibia_nr.gds
+	cp $(VIEWS_DIR)/sibia_nr.lef $(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib \
+	  $(VIEWS_DIR)/sibia_nr.v $(VIEWS_DIR)/sibia_nr.sdc $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/sibia_nr.spef $(FINAL_DIR)/m7_tracks.rpt $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+layout_picture_routed: $(PNR_DIR)/final.def
+	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=runs/sibia_nr_routed.png LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl

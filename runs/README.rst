@@ -12,12 +12,12 @@ Run                 Date        Stage reached        WNS (ps)  TNS     Hold     
 `bench-01`_         2026-12-20  RTL testbench        n/a       n/a     n/a      n/a       n/a    n/a
 `place-01`_         2026-12-20  global placement     +22.9     0       -        0         -      18,712 (47% util.)
 `place-02`_         2026-12-20  global placement     +24.9     0       -        0         -      19,174 (47% util.)
-`eqcheck-01`_       2026-12-20  equivalence          n/a       n/a     n/a      n/a       n/a    n/a
+`equiv-01`_       2026-12-20  equivalence          n/a       n/a     n/a      n/a       n/a    n/a
 `mutants-01`_       2026-12-20  mutants, coverage    n/a       n/a     n/a      n/a       n/a    n/a
 ==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
 .. _place-02: place-01.rst
-.. _eqcheck-01: eqcheck-01.rst
+.. _equiv-01: equiv-01.rst
 .. _mutants-01: mutants-01.rst

@@ -1,4 +1,4 @@
-eqcheck-01: equivalence of the placed netlist
+equiv-01: equivalence of the placed netlist
 =============================================
 
 The placed netlist is proved equal to the RTL with scan held off, registers

@@ -65,15 +65,25 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while it shifts, and the synchronizer flops are then part of the chains"
-
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch on pclk where chain 7 passes from the APB flops to the core flops; it holds the last APB bit for half a shift period, so the core clock's skew cannot race it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# Port bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the upper 6 bits of each 16-bit pixel slot are zero on the output stream, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[42]", "s_axis_tdata[43]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the upper 6 bits of each input pixel slot and the byte-address bits 1 and 0 are ignored, as the interface specification states"

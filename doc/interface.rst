@@ -128,8 +128,8 @@ Read of any mapped register                                    Data, OKAY, at an
 Write to CTRL or STATUS                                        Takes effect, OKAY, at any time.
 Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 0   Takes effect, OKAY.
 Write to HEIGHT, WEIGHT_SHIFT, NOISE or GAIN while BUSY is 1   PSLVERR, nothing changes.
-Write to HEIGHT of a 32-bit value that is not a multiple of   PSLVERR, nothing changes.
-4 from 16 to 4092, or to WEIGHT_SHIFT of a value above 63
+Write to HEIGHT of a value not a multiple of 4 in 16 to 4092   PSLVERR, nothing changes.
+Write to WEIGHT_SHIFT of a value above 63                      PSLVERR, nothing changes.
 Write to ID                                                    PSLVERR, nothing changes.
 Any access to an unmapped address                              PSLVERR, read data 0.
 Any access while the core is in reset                          PSLVERR, nothing changes.

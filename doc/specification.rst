@@ -277,22 +277,34 @@ used, and the project's own simulation models stand for them
 (``tb/models/``). Every read is registered before logic, because the read
 gives 240 ps of clock-to-output (the typical 218 ps, derated by 10%).
 
-==========================  =====================  =====  ==========================================  ==================================
-Use                         Macro                  Count  Mapping                                     Port use per 80 cycles
-==========================  =====================  =====  ==========================================  ==================================
-Input rows, 32 by 64        ``fakeram7_128x64``    4      Word = 4 pixels of one row in 16-bit slots. Fetch 64 cycles on 2 or 3 banks;
-                            (single port)                 Word column ``w`` of ring row ``r`` goes to window step 6 on 4 banks; shadow
-                                                          bank ``(w + r) mod 4``, address             window 4.5 on 4 banks; input
-                                                          ``4r + w/4``.                               writes 8.
-Forward stack, 2 groups     ``fakeram7_64x256``    1      Word = 16 coefficients of one patch, two    32 writes, 32 reads
-                                                          columns ``l`` of ``C``. 32 words a group.
-Filtered stack, 2 groups    ``fakeram7_64x256``    1      As the forward stack.                       32 writes, 32 reads
-Aggregation sums, 32 by 32  ``fakeregfile_128x64`` 4      Word = 2 pixels, 32 bits each: weight sum   64 read-modify-writes, 2 output
-                            (1R1W)                        in bits 31 to 21 and weighted-pixel sum in  reads and 2 clears per bank
-                                                          bits 20 to 0. Word column ``w`` of ring row
-                                                          ``r`` goes to bank ``w mod 4``, address
-                                                          ``4r + w/4``.
-==========================  =====================  =====  ==========================================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Mapping
+     - Port use per 80 cycles
+   * - Input rows, 32 by 64
+     - ``fakeram7_128x64`` (single port)
+     - 4
+     - Word = 4 pixels of one row in 16-bit slots. Word column ``w`` of ring row ``r`` goes to bank ``(w + r) mod 4``, address ``4r + w/4``.
+     - Fetch 64 cycles on 2 or 3 banks; window step 6 on 4 banks; shadow window 4.5 on 4 banks; input writes 8.
+   * - Forward stack, 2 groups
+     - ``fakeram7_64x256``
+     - 1
+     - Word = 16 coefficients of one patch, two columns ``l`` of ``C``. 32 words a group.
+     - 32 writes, 32 reads
+   * - Filtered stack, 2 groups
+     - ``fakeram7_64x256``
+     - 1
+     - As the forward stack.
+     - 32 writes, 32 reads
+   * - Aggregation sums, 32 by 32
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4
+     - Word = 2 pixels, 32 bits each: weight sum in bits 31 to 21 and weighted-pixel sum in bits 20 to 0. Word column ``w`` of ring row ``r`` goes to bank ``w mod 4``, address ``4r + w/4``.
+     - 64 read-modify-writes, 2 output reads and 2 clears per bank
 
 The line buffer is a ring of 32 rows. Band ``y`` in stage 1 reads rows
 ``y-8`` to ``y+19``, and while it starts, stage 2 still fetches the last group
@@ -466,26 +478,62 @@ Bits        Field       Meaning
 
 Data between the parts:
 
-=========================  =====  ===============  ======================================================================
-Signal                     Width  From, to         Meaning
-=========================  =====  ===============  ======================================================================
-``patch_valid``            1      front, transform  A patch row of the stage-2 group. The 64 rows come in group order
-``patch_pixels``           80     front, transform  (patch 0 to 7, row 0 to 7), all within slot cycles 0 to 79 of the
-                                                    stage-2 slot. Pixel ``n`` in bits ``10n+9`` to ``10n``.
-``pix_valid``              1      transform, back   A pixel row of a stage-4 group, in emission order. The 64 rows
-``pix_data``               80     transform, back   come from slot cycle 0 of the stage-4 slot to slot cycle 40 of the
-``pix_weight``             9      transform, back   next slot. Pixels clamped to 0 to 1023. ``pix_weight`` is the
-                                                    group's float weight ``{E, f}``, valid with each row.
-``back_ready``             1      back, front       The stage-3 group may enter stage 4 at the next slot: the ring rows
-                                                    that it reaches are free.
-``init_done``              1      back, front       The clear after reset is over.
-``drop_count``             4      back, control     Contributions dropped at a full weight sum in this cycle, 0 to 8
-``err_tlast``, ``err_tuser``  1   front, control    One-cycle pulses that set the sticky errors
-``front_busy``             1      front, control    A stripe is being received or a group is in the pipeline
-``back_busy``              1      back, control     Output rows of a stripe are pending
-``cfg_enable``             1      control, front   CTRL.ENABLE
-``cfg_height``             12     control, all     HEIGHT, stable while busy
-``cfg_weight_shift``       6      control, transform  WEIGHT_SHIFT, stable while busy
-``noise_table``            768    control, transform  NOISE[i] in bits ``12i+11`` to ``12i``
-``gain_table``             512    control, transform  GAIN[i] in bits ``8i+7`` to ``8i``
-=========================  =====  ===============  ======================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``patch_valid``, ``patch_pixels``
+     - 1, 80
+     - front, transform
+     - A patch row of the stage-2 group. The 64 rows come in group order (patch 0 to 7, row 0 to 7), all within slot cycles 0 to 79 of the stage-2 slot. Pixel ``n`` in bits ``10n+9`` to ``10n``.
+   * - ``pix_valid``, ``pix_data``, ``pix_weight``
+     - 1, 80, 9
+     - transform, back
+     - A pixel row of a stage-4 group, in emission order. The 64 rows come from slot cycle 0 of the stage-4 slot to slot cycle 40 of the next slot. Pixels are clamped to 0 to 1023. ``pix_weight`` is the group's float weight ``{E, f}``, valid with each row.
+   * - ``back_ready``
+     - 1
+     - back, front
+     - The stage-3 group may enter stage 4 at the next slot: the ring rows that it reaches are free.
+   * - ``init_done``
+     - 1
+     - back, front
+     - The clear after reset is over.
+   * - ``drop_count``
+     - 4
+     - back, control
+     - Contributions dropped at a full weight sum in this cycle, 0 to 8
+   * - ``err_tlast``, ``err_tuser``
+     - 1
+     - front, control
+     - One-cycle pulses that set the sticky errors
+   * - ``front_busy``
+     - 1
+     - front, control
+     - A stripe is being received or a group is in the pipeline
+   * - ``back_busy``
+     - 1
+     - back, control
+     - Output rows of a stripe are pending
+   * - ``cfg_enable``
+     - 1
+     - control, front
+     - CTRL.ENABLE
+   * - ``cfg_height``
+     - 12
+     - control, front and back
+     - HEIGHT, stable while busy
+   * - ``cfg_weight_shift``
+     - 6
+     - control, transform
+     - WEIGHT_SHIFT, stable while busy
+   * - ``noise_table``
+     - 768
+     - control, transform
+     - NOISE[i] in bits ``12i+11`` to ``12i``
+   * - ``gain_table``
+     - 512
+     - control, transform
+     - GAIN[i] in bits ``8i+7`` to ``8i``

@@ -4,20 +4,88 @@ Runs
 Each row is one run of the flow or the testbench that decided something.
 Figures are from the run's own reports. Setup slack is the worst at SS
 (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, and hold the worst at FF.
-A dash means that the run did not reach that stage.
+An entry of n/a means that the run did not reach or measure that figure.
 
-==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
-Run                 Date        Stage reached        WNS (ps)  TNS     Hold     Overflow  DRC    Cell area (um2)
-==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
-`bench-01`_         2026-12-20  RTL testbench        n/a       n/a     n/a      n/a       n/a    n/a
-`place-01`_         2026-12-20  global placement     +22.9     0       -        0         -      18,712 (47% util.)
-`place-02`_         2026-12-20  global placement     +24.9     0       -        0         -      19,174 (47% util.)
-`equiv-01`_       2026-12-20  equivalence          n/a       n/a     n/a      n/a       n/a    n/a
-`mutants-01`_       2026-12-20  mutants, coverage    n/a       n/a     n/a      n/a       n/a    n/a
-==================  ==========  ===================  ========  =======  =======  ========  =====  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `bench-01`_
+     - 2026-12-20
+     - RTL testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `place-01`_
+     - 2026-12-20
+     - global placement
+     - +22.9
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 18,712 (47% util.)
+   * - `place-02`_
+     - 2026-12-20
+     - global placement
+     - +24.9
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 19,174 (47% util.)
+   * - `equiv-01`_
+     - 2026-12-20
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `mutants-01`_
+     - 2026-12-20
+     - mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `scan-01`_
+     - 2026-12-20
+     - scan stitch, shift
+     - +24.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `route-01`_
+     - 2026-12-20
+     - final, GDS
+     - +13.3
+     - 0
+     - +8.0
+     - 2 gcells
+     - 2
+     - 20,985 (49.8% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
 .. _place-02: place-01.rst
 .. _equiv-01: equiv-01.rst
 .. _mutants-01: mutants-01.rst
+.. _route-01: route-01.rst
+.. _scan-01: scan-01.rst

@@ -345,6 +345,10 @@ have none either and are programmed by software before the first stripe.
 Reset timing, the stale-request rule of the APB crossing and what a reset of
 one domain alone does are specified in the interface specification.
 
+The block is one flat level with no hardened partition inside it, so every
+path is timed in the one sign-off, and flat timing across a hierarchy does
+not apply.
+
 Scan and clock gating
 ---------------------
 

@@ -78,7 +78,7 @@ An entry of n/a means that the run did not reach or measure that figure.
      - +13.3
      - 0
      - +8.0
-     - 2 gcells
+     - 0
      - 2
      - 20,985 (49.8% util.)
 

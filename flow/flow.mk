@@ -103,7 +103,7 @@ check_m7_tracks: $(FINAL_DIR)/sibia_nr.def
 	  --report $(FINAL_DIR)/m7_tracks.rpt --summary runs/m7_tracks.txt
 
 # Skew and insertion delay per clock, SS and FF, one corner per session
-clock_report: $(FINAL_DIR)/sibia_nr.odb $(FINAL_DIR)/sibia_nr.spef
+clock_report: flow/corner.tcl scripts/clock_report.tcl $(FINAL_DIR)/sibia_nr.odb $(FINAL_DIR)/sibia_nr.spef
 	for corner in ss ff; do \
 	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FINAL_DIR)/clock_$$corner.rpt $(PNR) scripts/clock_report.tcl \
 	    2>&1 | tee $(FINAL_DIR)/clock_report_$$corner.log || exit 1; \
@@ -119,7 +119,7 @@ $(VIEWS_DIR)/sibia_nr_views.sdc: $(SDC_FUNC)
 $(VIEWS_DIR)/sibia_nr.lef: flow/views.tcl flow/common.tcl $(SDC_FUNC) $(FINAL_DIR)/sibia_nr.odb
 	$(call run_stage,views,views)
 
-$(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib: $(VIEWS_DIR)/sibia_nr_%.lib: flow/liberty.tcl \
+$(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib: $(VIEWS_DIR)/sibia_nr_%.lib: flow/liberty.tcl flow/corner.tcl \
   $(VIEWS_DIR)/sibia_nr_views.sdc $(FINAL_DIR)/sibia_nr.odb $(FINAL_DIR)/sibia_nr.spef
 	bash -o pipefail -c 'VIEW_CORNER=$* $(PNR) flow/liberty.tcl 2>&1 | tee $(VIEWS_DIR)/liberty_$*.log'
 

@@ -7,20 +7,9 @@ set report_file $::env(CLOCK_REPORT)
 read_db $build_dir/final/sibia_nr.odb
 
 # Read this corner's libraries, the constraints behind the tree and the extracted wires
+source [file join [file dirname [info script]] .. flow corner.tcl]
+read_corner_libraries $platform $corner
 set tag [string toupper $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach file [list \
-      asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/$file
-  }
-}
-foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
 read_spef $build_dir/final/sibia_nr.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -81,6 +81,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 2
      - 20,985 (49.8% util.)
+   * - `route-02`_
+     - 2026-12-20
+     - global route, failed
+     - +0.8
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 21,430 (50.6% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -88,4 +97,5 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _equiv-01: equiv-01.rst
 .. _mutants-01: mutants-01.rst
 .. _route-01: route-01.rst
+.. _route-02: route-02.rst
 .. _scan-01: scan-01.rst

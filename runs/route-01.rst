@@ -70,3 +70,7 @@ utilization at the final stage is 49.8%, above the 46% target, because
 repair and hold buffers added about 2,200 um2 after the outline was sized
 from the netlist. The outline is not frozen yet. DRC, LVS, IR drop, power
 and gate-level simulation have not been run on this design.
+
+A second run of the whole flow from synthesis, after route-02, gave the same
+figures to the last digit (setup +13.3 ps at SS, hold +8.0 ps at FF, 120,827
+cells, two router violations), so the flow repeats at eight threads.

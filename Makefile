@@ -118,12 +118,41 @@ ci:
 	echo "ci: rtl_checks $$(cut -d' ' -f1 $(CI_DIR)/rtl_checks.result 2>/dev/null || echo FAIL)"; \
 	! grep -q '^FAIL' $(CI_DIR)/results
 
-# Full rebuild and sign-off
-SIGNOFF_SCRIPTS =
+# Project checks beside the sign-off command
+# The scan shift runs on the final netlist, with its hold and tree buffers.
+SIGNOFF_SCRIPTS = scan_sim_final sim vt_share check_final_floorplan check_m7_tracks clock_report
+SCRIPTS_DIR = build/signoff_scripts
+FINAL_UTILIZATION = 45,47
 
+.PHONY: signoff_scripts scan_sim_final vt_share check_final_floorplan
+
+scan_sim_final: $(FINAL_DIR)/sibia_nr.v
+	$(MAKE) --no-print-directory scan_sim STITCH_NETLIST=$(FINAL_DIR)/sibia_nr.v SCAN_DIR=build/scan_final
+
+vt_share: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/vt_share.py --def $<
+
+check_final_floorplan: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --utilization $(FINAL_UTILIZATION) \
+	  --flow flow/flow.mk --limits signoff/sibia_nr.limits.toml --platform $(PLATFORM_DIR)
+
+# Run every project check, log each, and fail at the end if any failed
+signoff_scripts:
+	@mkdir -p $(SCRIPTS_DIR)
+	@rm -f $(SCRIPTS_DIR)/results
+	@for check in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff_scripts: $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $(SCRIPTS_DIR)/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  tail -n 3 $(SCRIPTS_DIR)/$$check.log; \
+	  echo "$$result $$check" | tee -a $(SCRIPTS_DIR)/results; \
+	done
+	@! grep -q '^FAIL' $(SCRIPTS_DIR)/results
+
+# Full rebuild and sign-off
 signoff: $(NETLIST) $(FINAL_TARGETS)
-	signoff run $(CONFIG) -j $(TOOL_THREADS)
-	$(foreach script,$(SIGNOFF_SCRIPTS),$(script) &&) true
+	status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff_scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(STAMP_DIR) $(SYN_DIR) $(SIM_DIR) $(CI_DIR) $(PNR_DIR)

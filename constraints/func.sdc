@@ -66,11 +66,11 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core -max 364 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Bound scan_en into the APB flops in the flow, where it is free. It changes
-# only between shift and capture, at the tester's pace.
+# Drop scan_en into the APB flops in the flow, where it is free. It changes
+# only between shift and capture, at the tester's pace, and the shift mode
+# times it against the one tester clock.
 if {!$signoff_run} {
-    set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # Resets

@@ -17,12 +17,13 @@ on, and check the result with ``make check_floorplan``.
 Outline
 -------
 
-The die is sized at 46% utilization, counted as standard cells and macros
-over the core. The cell area is the netlist's with every flop counted as its
-scan twin, because the swap to scan flops follows the floorplan and adds about
-a quarter to each flop. Until the outline is frozen, it follows the netlist.
-To freeze it, you set ``OUTLINE_CELL_AREA`` in ``flow/flow.mk`` to the area
-that the floorplan stage printed.
+The die is sized at 46% utilization, counted as standard cells, taps and
+macros over the core. The outline is frozen at RTL freeze, and the cell area
+that sizes it is set in ``flow/flow.mk`` as ``OUTLINE_CELL_AREA``. It is
+21,000 um2, the routed cells and taps of the first routed run (route-01,
+20,985 um2), so that the clock tree, hold buffers and repair are counted.
+The netlist's own area with every flop as its scan twin (18,752 um2) is only
+printed now.
 
 The core is inset by 1.728 um on the west and east and by 2.16 um on the
 south and north. The die height is rounded to 2.16 um (eight rows, and a whole
@@ -30,14 +31,13 @@ number of M4 tracks), and the width to 1.728 um, which is a whole number of
 sites (0.054 um) and of M7 tracks (0.064 um). M7 runs north to south, so its
 tracks are columns, and the west and east edges lie on them.
 
-For the first full netlist, 18,757 um2 of cells with scan flops and
-5,680 um2 of macros, the outline is:
+With 21,000 um2 of cells and 5,680 um2 of macros, the frozen outline is:
 
 =========  ===========  ===========  ============
 Area       Width (um)   Height (um)  Area (um2)
 =========  ===========  ===========  ============
-Die        288.576      192.240      55,476
-Core       285.120      187.920      53,580
+Die        300.672      200.880      60,399
+Core       297.216      196.560      58,421
 =========  ===========  ===========  ============
 
 Macros
@@ -53,10 +53,10 @@ multiple of 2.16 um, so that its pins lie on M4 tracks.
 ===================  =======================  ===========  ===========================================
 Macro                Master                   Orientation  Place
 ===================  =======================  ===========  ===========================================
-Input banks 0, 1     ``fakeram7_128x64``      MY           West core edge, abutting, against the north
-                                                           core edge; pins east
-Input banks 2, 3     ``fakeram7_128x64``      MY           West core edge, abutting, against the south
-                                                           core edge; pins east
+Input banks 0, 1     ``fakeram7_128x64``      MY           West core edge, stacked 2.16 um apart,
+                                                           against the north core edge; pins east
+Input banks 2, 3     ``fakeram7_128x64``      MY           West core edge, stacked 2.16 um apart,
+                                                           against the south core edge; pins east
 Forward stack        ``fakeram7_64x256``      MY           West edge at 30% of the core width, mid
                                                            height; pins east
 Filtered stack       ``fakeram7_64x256``      R0           West edge at 66% of the core width, mid
@@ -72,17 +72,23 @@ in um):
 ==========================  ========  ========
 Macro                       x         y
 ==========================  ========  ========
-Input bank 0                1.728     168.480
-Input bank 1                1.728     146.880
-Input bank 2                1.728     23.760
+Input bank 0                1.728     177.120
+Input bank 1                1.728     153.360
+Input bank 2                1.728     25.920
 Input bank 3                1.728     2.160
-Forward stack               87.264    71.280
-Filtered stack              189.864   71.280
-Aggregation bank 0          251.748   155.520
-Aggregation bank 1          278.478   155.520
-Aggregation bank 2          251.748   2.160
-Aggregation bank 3          278.478   2.160
+Forward stack               90.882    75.600
+Filtered stack              197.856   75.600
+Aggregation bank 0          263.844   164.160
+Aggregation bank 1          290.574   164.160
+Aggregation bank 2          263.844   2.160
+Aggregation bank 3          290.574   2.160
 ==========================  ========  ========
+
+The two input banks of a pair are 2.16 um apart, one macro grid step. When
+they abut, the upper bank's lowest pin (``rd_out[0]``) lies one M4 track above
+the lower bank's obstruction, and every wire to it breaks the M4 spacing rule
+(run route-01). The gap holds no rows, because the 2 um keep-out of each bank
+covers it.
 
 The split at 30% and 66% of the core width follows the logic that each region
 holds. The matcher, patch fetch and forward transform lie between the input
@@ -95,15 +101,16 @@ Channels and keep-outs
 ----------------------
 
 A macro is flush with a core edge or with another macro, or it leaves a
-channel of 14 um or more. Rows in a narrower channel get no taps. Rows are cut
+channel of 14 um or more. The one exception is the 2.16 um gap inside each
+pair of input banks. Rows in a narrower channel get no taps. Rows are cut
 2 um clear of every macro, which is the keep-out. The channels are:
 
-* the pixel input channel between the two pairs of input banks, 101.5 um
+* the pixel input channel between the two pairs of input banks, 105.84 um
   high, which holds ``axis_in`` and takes the ``s_axis`` pins;
 * 18.37 um between the two columns of aggregation banks, which holds the
   logic at the pins of the eastern column;
 * the pixel output channel between the northern and southern aggregation
-  banks, 119.8 um high, which takes the ``m_axis`` pins.
+  banks, 127.44 um high, which takes the ``m_axis`` pins.
 
 Pins
 ----
@@ -165,22 +172,27 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` reads the placed DEF and fails on any miss of
-these rules:
+these rules. The sign-off scripts run it again on the final DEF, where the
+utilization must lie between 45 and 47%.
 
 ================  ==========================================================
 Check             Rule
 ================  ==========================================================
 outline           Aspect 1.5 within 0.02, width on the site and M7 grids,
                   height on the row grid
-utilization       Cells, taps and macros over the core, 43 to 56% once
-                  placed and repaired
+utilization       Cells, taps and macros over the core, fillers left out,
+                  40 to 56% once placed and repaired, before the clock tree
+                  and hold buffers
+frozen outline    ``OUTLINE_CELL_AREA`` set, and with the macros it fills the
+                  core to 46% within one point
 macro count       Four ``fakeram7_128x64``, two ``fakeram7_64x256``, four
                   ``fakeregfile_128x64``
 macro site        Input banks on the west core edge, aggregation banks near
                   the east one
 orientation       Pins facing as in the table of macros
 channels          Every gap between macros, and between a macro and the core
-                  edge, flush or 14 um at least
+                  edge, flush, 2.16 um inside a pair of input banks, or
+                  14 um at least
 keep-outs         No cell within 2 um of a macro
 pin sides         Each port on its edge
 routing layers    M2 to M7 in the flow settings, the limit's top layer

@@ -394,11 +394,18 @@ single port, and each aggregation bank 64 read-modify-writes, 2 output reads
 and 2 clears.
 
 The outline follows from the placed area at 46% utilization, counted as
-standard cells and macros over the core, 1.5 times as wide as tall and
+standard cells, taps and macros over the core, 1.5 times as wide as tall and
 snapped to the row grid (0.27 um rows in groups of eight) and the M7 track
-grid. With the first netlist's 18,757 um2 of cells (flops as their scan
-twins) and 5,680 um2 of macros, the die is 288.576 by 192.240 um. It is
-fixed at RTL freeze.
+grid. It is sized for 21,000 um2 of cells and taps, the routed area of the
+first routed run (route-01) with its clock tree and hold buffers, and
+5,680 um2 of macros. It is fixed at RTL freeze:
+
+=========  ===========  ===========  ============
+Area       Width (um)   Height (um)  Area (um2)
+=========  ===========  ===========  ============
+Die        300.672      200.880      60,399
+Core       297.216      196.560      58,421
+=========  ===========  ===========  ============
 
 Size
 ----

@@ -89,16 +89,21 @@ proc place_on_grid {name x y orientation} {
   puts [format "floorplan: %-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] $x $y $orientation]
 }
 
-# Place the input banks down the west edge, pins east, in two abutting pairs
+# Place the input banks down the west edge, pins east, in two stacked pairs
 set input_banks [macros_of fakeram7_128x64]
 set bank_height [master_size fakeram7_128x64 Height]
 if {[llength $input_banks] != 4} {
   error "floorplan: expected 4 fakeram7_128x64, found [llength $input_banks]"
 }
 lassign $input_banks in0 in1 in2 in3
+
+# Leave one macro grid step between the banks of a pair. Abutting, the upper
+# bank's lowest pin lies one M4 track above the lower bank's obstruction, and
+# no wire can reach it without a spacing violation.
+set stack_gap 2.16
 place_on_grid $in0 $core_x0 [expr {$core_y1 - $bank_height}] MY
-place_on_grid $in1 $core_x0 [expr {$core_y1 - 2 * $bank_height}] MY
-place_on_grid $in2 $core_x0 [expr {$core_y0 + $bank_height}] MY
+place_on_grid $in1 $core_x0 [expr {$core_y1 - 2 * $bank_height - $stack_gap}] MY
+place_on_grid $in2 $core_x0 [expr {$core_y0 + $bank_height + $stack_gap}] MY
 place_on_grid $in3 $core_x0 $core_y0 MY
 
 # Tell the two stacks apart by name

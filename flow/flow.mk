@@ -14,8 +14,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 
-# Cell area that sizes the outline; empty takes the netlist's, until the outline is frozen
-OUTLINE_CELL_AREA ?=
+# Cell area that sizes the outline, frozen at the routed cells and taps of run route-01
+OUTLINE_CELL_AREA ?= 21000
 export OUTLINE_CELL_AREA
 
 # Run one layout stage, keeping its log beside its database

@@ -11,8 +11,11 @@ import tomllib
 HALO = 2.0
 CHANNEL = 14.0
 FLUSH = 2.2
+STACK_GAP = 2.16
 ASPECT = 1.5
-UTILIZATION = (43.0, 56.0)
+TARGET_UTILIZATION = 46.0
+# Placed, before the clock tree and hold buffers, which add about three points
+UTILIZATION = (40.0, 56.0)
 M7_PITCH = 0.064
 SITE = (0.054, 0.27)
 PIN_SIDES = [
@@ -77,6 +80,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--utilization", default=",".join(f"{v:g}" for v in UTILIZATION),
+                        help="lowest and highest utilization in percent, fillers left out")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
@@ -124,6 +129,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         entry = {"name": name, "master": master, "box": (x, y, x + w, y + h), "orient": orient}
+        if master.startswith("FILLER"):
+            continue
         (macros if master.startswith("fake") else cells).append(entry)
 
     # Core and utilization
@@ -136,10 +143,11 @@ def main():
     cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells)
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
     utilization = 100 * (cell_area + macro_area) / core_area
-    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    low, high = (float(v) for v in args.utilization.split(","))
+    report("utilization", low <= utilization <= high,
            f"{utilization:.1f}% of a {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um core "
            f"({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2), "
-           f"limits {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%")
+           f"limits {low:g} to {high:g}%")
 
     # Macro count and orientation
     expected = {"fakeram7_128x64": 4, "fakeram7_64x256": 2, "fakeregfile_128x64": 4}
@@ -168,7 +176,7 @@ def main():
 
     # Channels between macros and to the core edges
     def gap_ok(gap):
-        return gap <= 0.06 or gap >= CHANNEL
+        return gap <= 0.06 or abs(gap - STACK_GAP) < 0.01 or gap >= CHANNEL
 
     for i, first in enumerate(macros):
         a = first["box"]
@@ -188,7 +196,7 @@ def main():
             elif x_overlap > 0 and not gap_ok(-y_overlap):
                 report("channels", False, f"{first['name']} and {second['name']} {-y_overlap:.3f} um apart")
     if "channels" not in failures:
-        report("channels", True, f"every gap flush or at least {CHANNEL:.0f} um")
+        report("channels", True, f"every gap flush, {STACK_GAP} um inside a pair of input banks, or at least {CHANNEL:.0f} um")
 
     # Keep-outs: no standard cell or row inside a macro's halo
     intruders = []
@@ -221,8 +229,18 @@ def main():
     report("pin sides", pins > 0 and not misplaced,
            f"{pins} signal pins, {len(misplaced)} misplaced" + (f", first {misplaced[0]}" if misplaced else ""))
 
-    # Routing layers in the flow settings
+    # Frozen outline: the core holds the frozen cell area and the macros at the target
     flow = open(args.flow).read()
+    frozen = re.search(r"^OUTLINE_CELL_AREA \?= *(\S*)", flow, re.M)
+    if frozen is None or not frozen.group(1):
+        report("frozen outline", False, "OUTLINE_CELL_AREA is not set in the flow settings")
+    else:
+        frozen_utilization = 100 * (float(frozen.group(1)) + macro_area) / core_area
+        report("frozen outline", abs(frozen_utilization - TARGET_UTILIZATION) < 1.0,
+               f"{float(frozen.group(1)):.0f} um2 of cells and {macro_area:.0f} um2 of macros fill "
+               f"{frozen_utilization:.1f}% of the core, target {TARGET_UTILIZATION:.0f}%")
+
+    # Routing layers in the flow settings
     limits = tomllib.load(open(args.limits, "rb"))
     top = limits.get("routing", {}).get("top_layer")
     setting = dict(re.findall(r"^export (MIN_ROUTING_LAYER|MAX_ROUTING_LAYER) = (\S+)", flow, re.M))

@@ -291,9 +291,11 @@ def main():
 
     # Scan flops
     scan = sum(1 for c in cells if c["master"].startswith("SDFH"))
-    plain = [c for c in cells if re.match(r"DFF|DHL|DLL", c["master"])]
-    report("scan flops", scan > 0 and not plain,
-           f"{scan} scan flops, {len(plain)} plain flops or latches"
+    # The stitch stage adds one lockup latch where chain 7 changes clock
+    lockups = [c for c in cells if re.match(r"DLL", c["master"]) and c["name"].startswith("scan_lockup")]
+    plain = [c for c in cells if re.match(r"DFF|DHL|DLL", c["master"]) and c not in lockups]
+    report("scan flops", scan > 0 and not plain and len(lockups) <= 1,
+           f"{scan} scan flops, {len(lockups)} lockup latch, {len(plain)} plain flops or latches"
            + (f", first {plain[0]['name']} {plain[0]['master']}" if plain else ""))
 
     print(f"check: {'FAIL' if failures else 'PASS'}" + (f" ({', '.join(sorted(set(failures)))})" if failures else ""))

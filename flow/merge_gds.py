@@ -11,6 +11,7 @@ import klayout.db as db
 # The kit ships no layout for these macros, so they stay empty cells
 EMPTY_ALLOWED = ["fakeram7_*", "fakeregfile_*"]
 MACRO_LEFS = ["fakeram7_128x64.lef", "fakeram7_64x256.lef", "fakeregfile_128x64.lef"]
+CELL_DBU = 0.00025
 
 
 def main():
@@ -36,6 +37,10 @@ def main():
     config.produce_blockages = False
     config.macro_resolution_mode = 2
     config.read_lef_with_def = False
+
+    # Read the DEF at the cells' database unit. Merging a stream with a finer
+    # unit changes the layout's unit without scaling what is already in it.
+    config.dbu = CELL_DBU
     lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
     lefs += [platform / "lef" / name for name in MACRO_LEFS]
@@ -52,6 +57,11 @@ def main():
         print(f"merge: reading {gds.name}")
         merge_options = db.LoadLayoutOptions()
         merge_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
+        cells = db.Layout()
+        cells.read(str(gds))
+        if abs(cells.dbu - layout.dbu) > 1e-12:
+            print(f"merge: FAIL, {gds.name} has a database unit of {cells.dbu} um, the design {layout.dbu} um")
+            return 1
         layout.read(str(gds), merge_options)
 
     # Drop the library cells that the design does not use

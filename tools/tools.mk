@@ -32,6 +32,51 @@ $(SIM_DIR)/bench.log: $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/bench.sum $(SIM_CELLS)
 	tail -n 1 $@.new | grep -qx 'BENCH PASS'
 	mv $@.new $@
 
+# Toggle coverage
+# The simulator's front end writes coverage files without points, so
+# Verilator builds and runs the bench for this figure. The older Verilator
+# in /usr/bin is not used.
+VERILATOR = verilator
+VERILATOR_COVERAGE = verilator_coverage
+VERILATOR_VERSION = 5.046
+TOGGLE_DIR = build/toggle_coverage
+TOGGLE_FLAGS = --binary --timing --timescale 1ns/1ps --coverage-toggle -j $(TOOL_THREADS) \
+	-Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP)
+TOGGLE_LIMIT = 85
+
+.PHONY: toggle_coverage
+toggle_coverage: $(TOGGLE_DIR)/coverage.dat
+	python3 scripts/toggle_coverage.py --dut $(BENCH_TOP).dut $(addprefix --exclude ,$(MACRO_MODELS) $(SIM_CELLS)) \
+	  --limit $(TOGGLE_LIMIT) $<
+
+$(TOGGLE_DIR)/obj/bench: $(STAMP_DIR)/rtl.sum $(STAMP_DIR)/bench.sum $(SIM_CELLS)
+	$(VERILATOR) --version | grep -q '^Verilator $(VERILATOR_VERSION) '
+	rm -rf $(TOGGLE_DIR)/obj
+	mkdir -p $(TOGGLE_DIR)
+	$(VERILATOR) $(TOGGLE_FLAGS) --Mdir $(TOGGLE_DIR)/obj -o bench \
+	  $(RTL) $(MACRO_MODELS) $(SIM_CELLS) $(BENCH) > $(TOGGLE_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(TOGGLE_DIR)/build.log; exit 1; }
+	tail -n 3 $(TOGGLE_DIR)/build.log
+
+# Run every bench test with its own coverage file, then merge them
+$(TOGGLE_DIR)/coverage.dat: $(TOGGLE_DIR)/obj/bench design.json
+	rm -rf $(TOGGLE_DIR)/runs
+	mkdir -p $(TOGGLE_DIR)/runs
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d + | tr ' =' '_-'); \
+	  echo "toggle_coverage: run $$plusargs"; \
+	  log=$(TOGGLE_DIR)/runs/$$name.log; \
+	  if ! $(TOGGLE_DIR)/obj/bench $$plusargs +verilator+coverage+file+$(TOGGLE_DIR)/runs/$$name.dat \
+	      < /dev/null > $$log 2>&1 || ! grep -qx 'BENCH PASS' $$log; then \
+	    tail -n 5 $$log; \
+	    echo "toggle_coverage: FAIL $$plusargs"; \
+	    exit 1; \
+	  fi; \
+	  grep -h 'walltime' $$log; \
+	done
+	$(VERILATOR_COVERAGE) --write $@ $(TOGGLE_DIR)/runs/*.dat
+
 # Equivalence
 # The checker refuses a path through a link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.

@@ -145,14 +145,27 @@ Layer  Direction    Width (um)    Pitch     Use
 =====  ===========  ============  ========  ==============================================
 M1     Horizontal   0.018         Row       Rails
 M2     Horizontal   0.018         Row       Rails
-M5     Vertical     0.12          5.376     Straps, crossing the macros' M4 supply pins
+M5     Vertical     0.12          5.376     Straps over the rows
+M5     Vertical     0.12          1.344     Straps over each macro, on its M4 supply pins
 M6     Horizontal   0.288         5.376     Straps
-M8     Horizontal   1.6           16.128    Straps, each over an M6 strap of its own net
-M9     Vertical     1.6           16.128    Straps and the block's supply pins
+M8     Horizontal   1.6           16.128    Straps, each over an M6 strap of its own net,
+                                            to the die's west and east edges
+M9     Vertical     1.6           10.752    Straps and the block's supply pins
 =====  ===========  ============  ========  ==============================================
 
-VDD and VSS straps alternate at half the pitch. The pitches are multiples of
-0.192 um, three M7 tracks, so the grid repeats with the reservation.
+VDD and VSS straps alternate at half the pitch. The M5 to M8 pitches are
+multiples of 0.192 um, three M7 tracks, so the grid repeats with the
+reservation. The 55 M9 straps (28 VSS, 27 VDD) are centred on the core, so
+that each net has a strap within 9 um of the west and east core edges.
+
+The macros have a grid of their own. Its M5 straps lie four times as dense
+as the core's, meet every M4 supply pin of the macro and join the M6 straps
+above. The core's straps stop 1 um from each macro, which keeps a via on the
+rails of the first row beyond the 2 um keep-out. The sign-off drop analysis
+takes a macro's whole power in at its pins, so with only the core's straps
+(one M5 strap a net over an aggregation bank) and no M8 over the core's
+east corners the drop at the aggregation banks was 5.5% on VDD (run
+route-03).
 
 There are no M7 straps. M6 joins M8 through M7 pads, one track (0.032 um)
 wide and 0.214 um long, on every twelfth M7 track where an M6 strap lies under

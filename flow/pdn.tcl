@@ -29,13 +29,23 @@ set m6_offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width \
   -spacing [expr {$strap_pitch / 2 - $m6_width}] -pitch $strap_pitch -offset $m6_offset
 
-# Lay the M8 and M9 mesh
+# Lay the M8 and M9 mesh. The M8 straps run to the die's edges, so that the
+# macros in the core's corners are fed from M8 and not along M6.
 set top_width 1.6
 add_pdn_stripe -grid core -layer M8 -width $top_width \
   -spacing [expr {$top_pitch / 2 - $top_width}] -pitch $top_pitch \
-  -offset $m6_offset
+  -offset $m6_offset -extend_to_boundary
+
+# Centre the M9 straps on the core at two strap pitches, so that both nets
+# have a strap within 9 um of the west and east core edges, beside the banks
+set m9_pitch [expr {2 * $strap_pitch}]
+set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m9_count [expr {int(($core_width - $top_width) / ($m9_pitch / 2)) + 1}]
+set m9_offset [expr {($core_width - $top_width - ($m9_count - 1) * $m9_pitch / 2) / 2}]
+set m9_offset [expr {round($m9_offset / 0.048) * 0.048}]
+puts [format "pdn: %d M9 straps at %.3f um, offset %.3f um" $m9_count $m9_pitch $m9_offset]
 add_pdn_stripe -grid core -layer M9 -width $top_width \
-  -spacing [expr {$top_pitch / 2 - $top_width}] -pitch $top_pitch -offset 4.0
+  -spacing [expr {$m9_pitch / 2 - $top_width}] -pitch $m9_pitch -offset $m9_offset
 
 # Connect the layers; the cut pitch keeps V8 apart by the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}
@@ -43,11 +53,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Cross the macros' M4 supply pins with the M5 straps
+# Cross the macros' M4 supply pins with dense M5 straps, joined to the M6 straps.
+# The sign-off drop analysis takes a macro's whole current in at its pins, and
+# with only the core straps one M5 strap a net carried it up to M6.
+set macro_pitch 1.344
 define_pdn_grid -name macros -voltage_domains Core -macro \
   -cells {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width $m5_width \
+  -spacing [expr {$macro_pitch / 2 - $m5_width}] -pitch $macro_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # Build the grid. pdngen checks the nets before the M7 pads below exist, so its
 # warnings of parts cut off from the pins are expected; the check at the end counts.

@@ -90,6 +90,42 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - n/a
      - 21,430 (50.6% util.)
+   * - `route-03`_
+     - 2026-12-20
+     - final, GDS
+     - +34.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 21,460 (46.5% util.)
+   * - `signoff-01`_
+     - 2026-12-20
+     - whole sign-off on route-03, stopped in DRC
+     - pass
+     - 0
+     - pass
+     - 0
+     - n/a
+     - 21,460 (46.5% util.)
+   * - `route-04`_
+     - 2026-12-20
+     - final, GDS, scratch power, drop, DRC, LVS
+     - +32.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 21,431 (46.4% util.)
+   * - `mutants-02`_
+     - 2026-12-21
+     - mutants, by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -99,3 +135,7 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _route-01: route-01.rst
 .. _route-02: route-02.rst
 .. _scan-01: scan-01.rst
+.. _route-03: route-03.rst
+.. _route-04: route-04.rst
+.. _signoff-01: signoff-01.rst
+.. _mutants-02: mutants-02.rst

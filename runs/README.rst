@@ -126,6 +126,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
      - n/a
+   * - `signoff-02`_
+     - 2026-12-21
+     - whole sign-off on route-04, SIGNOFF PASS
+     - +36.1 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 21,252 (46.4% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -139,3 +148,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _route-04: route-04.rst
 .. _signoff-01: signoff-01.rst
 .. _mutants-02: mutants-02.rst
+.. _signoff-02: signoff-02.rst

@@ -1,6 +1,6 @@
 # Final design
 
-read_db $::env(BUILD_DIR)/route/sibia_nr.odb
+read_db $::env(BUILD_DIR)/eco/sibia_nr.odb
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -14,15 +14,14 @@ check_macros
 check_supplies
 puts "final: [check_antennas -report_file $out_dir/antenna.rpt] antenna violations"
 
-# Write the final database, DEF and netlist, ahead of extraction, which drops the router's patches
+# Write the final database, DEF and netlist
 write_db $out_dir/sibia_nr.odb
 write_def $out_dir/sibia_nr.def
 write_verilog $out_dir/sibia_nr.v
 puts "final: written to $out_dir"
 
-# Extract the wires and read them back for each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/sibia_nr.spef
+# Take the wires that the repair stage extracted and judged, and read them for each corner
+file copy -force $::env(BUILD_DIR)/eco/repaired.spef $out_dir/sibia_nr.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/sibia_nr.spef
 }

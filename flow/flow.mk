@@ -54,9 +54,16 @@ check_floorplan: $(PNR_DIR)/place/sibia_nr.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place/sibia_nr.def \
 	  --flow flow/flow.mk --limits signoff/sibia_nr.limits.toml --platform $(PLATFORM_DIR)
 
+# Keep a committed picture small, 800 pixels wide in 64 colours.
+# The picture is drawn at twice that, since the viewer leaves out cells that
+# come out smaller than a few pixels.
+PICTURE_COLORS = 64
+
 layout_picture: $(PNR_DIR)/place/sibia_nr.odb
 	LAYOUT_DEF=$(PNR_DIR)/place/sibia_nr.def LAYOUT_PNG=runs/sibia_nr_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
+	convert runs/sibia_nr_placed.png -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_placed.png
+	ls -l runs/sibia_nr_placed.png
 
 # Clock tree, routing and the final design
 # Only one of these runs at a time, so each takes eight threads.
@@ -81,9 +88,72 @@ $(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/report.tcl flow/checks.tcl fl
   $(PNR_DIR)/cts/sibia_nr.odb
 	$(call run_stage,route,route)
 
+# Timing repair on the routed design
+# The wires are extracted as sign-off extracts them, by OpenROAD from the DEF,
+# and each corner is judged in a session of its own, two side by side. The
+# repair stage passes the routed design on unchanged when neither corner
+# misses, and the repaired design must then judge clean at both.
+ECO_DIR = $(PNR_DIR)/eco
+ECO_JUDGE_THREADS = 4
+EXTRACT = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: eco
+eco: $(ECO_DIR)/repaired_ss.tsv
+
+# Extract a routed DEF: $(1) the DEF, $(2) the SPEF
+define extract
+	{ mkdir -p $(ECO_DIR) && ECO_DEF=$(1) ECO_SPEF=$(2) $(EXTRACT) flow/eco_extract.tcl > $(2:.spef=_extract.log) 2>&1 && \
+	  tail -n 1 $(2:.spef=_extract.log); } || { tail -n 20 $(2:.spef=_extract.log); exit 1; }
+endef
+
+# Judge a design at SS and FF side by side: $(1) the database, $(2) the SPEF, $(3) the reports' stem
+define judge
+	pids=""; \
+	for corner in ss ff; do \
+	  ECO_CORNER=$$corner ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPORT=$(3)_$$corner.tsv THREADS=$(ECO_JUDGE_THREADS) \
+	    $(PNR) flow/eco_judge.tcl > $(3)_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^eco judge: ' $(3)_ss.log $(3)_ff.log; \
+	exit $$status
+endef
+
+$(ECO_DIR)/routed.spef: flow/eco_extract.tcl $(PNR_DIR)/route/sibia_nr.odb
+	$(call extract,$(PNR_DIR)/route/sibia_nr.def,$@)
+
+$(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/corner.tcl $(SDC_FUNC) \
+  $(ECO_DIR)/routed.spef
+	$(call judge,$(PNR_DIR)/route/sibia_nr.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/routed)
+
+$(ECO_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+  $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv
+	$(call run_stage,eco,eco)
+
+$(ECO_DIR)/sibia_nr.def $(ECO_DIR)/changes.txt: $(ECO_DIR)/sibia_nr.odb ;
+
+# Reuse the routed wires when the stage changed nothing
+$(ECO_DIR)/repaired.spef: flow/eco_extract.tcl $(ECO_DIR)/sibia_nr.odb
+	if [ "$$(cat $(ECO_DIR)/changes.txt)" = unchanged ]; then \
+	  cp $(ECO_DIR)/routed.spef $@; \
+	else \
+	  $(strip $(call extract,$(ECO_DIR)/sibia_nr.def,$@)); \
+	fi
+
+# Judge the repaired design, and fail on any miss left at either corner
+$(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv &: flow/eco_judge.tcl flow/corner.tcl $(SDC_FUNC) \
+  $(ECO_DIR)/repaired.spef
+	$(call judge,$(ECO_DIR)/sibia_nr.odb,$(ECO_DIR)/repaired.spef,$(ECO_DIR)/repaired)
+	awk -F '\t' '{ lines++ } NF != 4 || $$4 !~ /^[0-9]+$$/ { print "eco: unreadable line: " $$0; bad = 1 } \
+	  $$4 > 0 { print "eco: " $$2 " miss left at " $$1 ": " $$4; bad = 1 } \
+	  END { if (lines != 10) { print "eco: " lines " figures, 10 expected"; bad = 1 } exit bad }' \
+	  $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv
+
 $(FINAL_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
 $(FINAL_DIR)/sibia_nr.odb: flow/final.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
-  $(PNR_DIR)/route/sibia_nr.odb
+  $(ECO_DIR)/sibia_nr.odb $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv
 	$(call run_stage,final,final)
 
 $(FINAL_DIR)/sibia_nr.def $(FINAL_DIR)/sibia_nr.v $(FINAL_DIR)/sibia_nr.spef: $(FINAL_DIR)/sibia_nr.odb ;
@@ -138,3 +208,5 @@ handoff: final views
 layout_picture_routed: $(PNR_DIR)/final.def
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=runs/sibia_nr_routed.png LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert runs/sibia_nr_routed.png -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_routed.png
+	ls -l runs/sibia_nr_routed.png

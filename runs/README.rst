@@ -135,6 +135,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - 21,252 (46.4% util.)
+   * - `eco-01`_
+     - 2026-12-21
+     - repair stage after routing, trial with 4 ps taken off every path
+     - -4.0 to +10.4 (trial)
+     - -6.7 to 0 (trial)
+     - -0.9 to +5.4 (trial)
+     - 0
+     - 0
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -149,3 +158,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _signoff-01: signoff-01.rst
 .. _mutants-02: mutants-02.rst
 .. _signoff-02: signoff-02.rst
+.. _eco-01: eco-01.rst

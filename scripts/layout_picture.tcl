@@ -36,5 +36,5 @@ foreach layer $layers {
   lappend options -display_option [list "Layers/$layer" true]
 }
 file mkdir [file dirname $png_file]
-save_image -width 1200 {*}$options $png_file
+save_image -width 1600 {*}$options $png_file
 puts "picture: written to $png_file"

@@ -120,11 +120,14 @@ ci:
 
 # Project checks beside the sign-off command
 # The scan shift runs on the final netlist, with its hold and tree buffers.
-SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report
+SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report \
+	hold_buffers
 SCRIPTS_DIR = build/signoff_scripts
 FINAL_UTILIZATION = 45,47
 
-.PHONY: signoff_scripts scan_sim_final vt_share check_final_floorplan
+SIGNOFF_POWER = build/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: signoff_scripts scan_sim_final vt_share check_final_floorplan hold_buffers
 
 scan_sim_final: $(FINAL_DIR)/sibia_nr.v
 	$(MAKE) --no-print-directory scan_sim STITCH_NETLIST=$(FINAL_DIR)/sibia_nr.v SCAN_DIR=build/scan_final
@@ -135,6 +138,11 @@ vt_share: $(PNR_DIR)/final.def
 check_final_floorplan: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --utilization $(FINAL_UTILIZATION) \
 	  --flow flow/flow.mk --limits signoff/sibia_nr.limits.toml --platform $(PLATFORM_DIR)
+
+# Count the hold-repair buffers by class, with their area and share of the sign-off run's power
+hold_buffers: $(FINAL_DIR)/sibia_nr.v
+	$(PYTHON) scripts/hold_buffers.py --netlist $< --power $(SIGNOFF_POWER) --platform $(PLATFORM_DIR) \
+	  --out runs/hold_buffers.txt
 
 # Run every project check, log each, and fail at the end if any failed
 signoff_scripts:

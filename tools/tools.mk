@@ -2,6 +2,16 @@
 
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Installed tools
+TOOL_COMMANDS = signoff gatesyn laypnr eqcheck poppy
+
+.PHONY: tools_check
+tools_check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_COMMANDS) are installed"
+
 # Synthesis
 SYN = gatesyn
 SYN_SCRIPT = tools/synth.tcl

@@ -8,9 +8,9 @@ denoised columns in its middle on a second AXI4-Stream. Software programs it
 over APB. The reference model in ``model/`` is the executable form of this
 document, and the RTL is bit-exact with it.
 
-The ports, registers and every outcome seen at them are in the interface
-specification (``doc/interface.rst``). This document gives the algorithm, the
-arithmetic, the schedule, the memories, the clocking and the floorplan.
+The ports, registers and every outcome seen at them are in *Sibia-NR
+interface*. This document gives the algorithm, the arithmetic, the schedule,
+the memories, the clocking and the floorplan.
 
 Pixel rate and group period
 ---------------------------

@@ -81,6 +81,17 @@ module nr_transform (
         .rdata (forward_read_data)
     );
 
+    // Check in simulation that each word is written once and then read once.
+    // The checks drive nothing, so synthesis removes them.
+    stack_word_check u_forward_check (
+        .clk           (clk),
+        .rst           (rst),
+        .write         (forward_write),
+        .write_address (forward_write_address),
+        .read          (forward_read),
+        .read_address  (forward_read_address)
+    );
+
     group_filter u_group_filter (
         .clk               (clk),
         .rst               (rst),
@@ -109,6 +120,15 @@ module nr_transform (
         .addr  (filtered_write ? filtered_write_address : filtered_read_address),
         .wdata (filtered_write_data),
         .rdata (filtered_read_data)
+    );
+
+    stack_word_check u_filtered_check (
+        .clk           (clk),
+        .rst           (rst),
+        .write         (filtered_write),
+        .write_address (filtered_write_address),
+        .read          (filtered_read),
+        .read_address  (filtered_read_address)
     );
 
     dct_inv u_dct_inv (

@@ -144,6 +144,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - n/a
+   * - `mutants-03`_
+     - 2026-12-21
+     - stack word check, mutants and faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -159,3 +168,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _mutants-02: mutants-02.rst
 .. _signoff-02: signoff-02.rst
 .. _eco-01: eco-01.rst
+.. _mutants-03: mutants-03.rst

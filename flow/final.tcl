@@ -22,6 +22,7 @@ puts "final: written to $out_dir"
 
 # Take the wires that the repair stage extracted and judged, and read them for each corner
 file copy -force $::env(BUILD_DIR)/eco/repaired.spef $out_dir/sibia_nr.spef
+file mtime $out_dir/sibia_nr.spef [clock seconds]
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/sibia_nr.spef
 }

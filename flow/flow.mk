@@ -205,6 +205,22 @@ handoff: final views
 	cp $(FINAL_DIR)/sibia_nr.spef $(FINAL_DIR)/m7_tracks.rpt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
+# Read the hand-off views back as a top would: the abstract, the netlist, the
+# SPEF and the SDC in one session, and each Liberty model in a top of its own
+READ_VIEWS_DIR = $(HANDOFF_DIR)/read_views
+
+.PHONY: read_views
+read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl
+	mkdir -p $(READ_VIEWS_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$(READ_VIEWS_DIR) $(PNR) flow/read_views.tcl \
+	  > $(READ_VIEWS_DIR)/views.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/views.log; exit 1; }
+	grep '^read views: ' $(READ_VIEWS_DIR)/views.log
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$(READ_VIEWS_DIR) $(PNR) flow/read_liberty_view.tcl \
+	    > $(READ_VIEWS_DIR)/liberty_$$corner.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/liberty_$$corner.log; exit 1; }; \
+	  grep '^read views: ' $(READ_VIEWS_DIR)/liberty_$$corner.log; \
+	done
+
 layout_picture_routed: $(PNR_DIR)/final.def
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=runs/sibia_nr_routed.png LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl

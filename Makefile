@@ -50,7 +50,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
-FINAL_TARGETS ?= final
+FINAL_TARGETS ?= final handoff
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place/$(TOP).odb ;

@@ -88,6 +88,19 @@ what = "unread_input"
 names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[42]", "s_axis_tdata[43]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the upper 6 bits of each input pixel slot and the byte-address bits 1 and 0 are ignored, as the interface specification states"
 
+# Released hand-off views, which make handoff rebuilds from the final design
+[[rebuilt]]
+committed = "views/sibia_nr.lef"
+built = "build/handoff/sibia_nr.lef"
+
+[[rebuilt]]
+committed = "views/sibia_nr_ss.lib"
+built = "build/handoff/sibia_nr_ss.lib"
+
+[[rebuilt]]
+committed = "views/sibia_nr_ff.lib"
+built = "build/handoff/sibia_nr_ff.lib"
+
 # The stack word check catches the two mutants that change only the stacks'
 # word use. The mutant check reads the RTL without assertions, so these
 # faults show the catch instead.

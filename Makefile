@@ -120,8 +120,7 @@ ci:
 
 # Project checks beside the sign-off command
 # The scan shift runs on the final netlist, with its hold and tree buffers.
-SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report \
-	hold_buffers
+SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report
 SCRIPTS_DIR = build/signoff_scripts
 FINAL_UTILIZATION = 45,47
 
@@ -157,9 +156,16 @@ signoff_scripts:
 	@! grep -q '^FAIL' $(SCRIPTS_DIR)/results
 
 # Full rebuild and sign-off
+# The project's checks run first, so that the sign-off command's planted faults
+# find their built files. The hold buffer count reads the command's power table.
+# SIGNOFF_FLAGS takes --release or --record.
+SIGNOFF_FLAGS =
+
 signoff: $(NETLIST) $(FINAL_TARGETS)
-	status=0; signoff run $(CONFIG) -j $(TOOL_THREADS) || status=1; \
+	status=0; \
 	$(MAKE) --no-print-directory signoff_scripts || status=1; \
+	signoff run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory hold_buffers || status=1; \
 	exit $$status
 
 clean:

@@ -111,3 +111,66 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/stack_output_valid.patch"
 fails = "bench"
+
+# Project checks of make signoff, planted at a release
+# The copies keep the built files' dates but lack the layout's intermediate
+# databases, so make would redo the layout: each command runs its check on the
+# built files, with make -o for every prerequisite that the check reads. The
+# scan shift calls its inner target, because a sub-make does not inherit -o, and
+# -W on the bench writer makes it shift again through the damaged netlist.
+# make signoff runs these checks ahead of the sign-off command, so that their
+# built files are there to copy.
+
+[[fault]]
+name = "m7_reserved_wire"
+build = "python3 tests/faults/m7_reserved_wire.py build/pnr/final/sibia_nr.def"
+command = "make -o build/pnr/final/sibia_nr.def check_m7_tracks"
+says = "Shapes on reserved tracks: signal wire"
+needs = ["build/pnr/final/sibia_nr.def"]
+release = true
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/pnr/final/sibia_nr.v"
+command = "make --no-print-directory scan_sim STITCH_NETLIST=build/pnr/final/sibia_nr.v SCAN_DIR=build/scan_final -o build/pnr/stitch/chains.txt -o build/pnr/final/sibia_nr.v -W scripts/scan_shift_bench.py"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pnr/final/sibia_nr.v", "build/pnr/stitch/chains.txt"]
+release = true
+
+[[fault]]
+name = "unexpected_latch"
+build = "bash tests/faults/unexpected_latch.sh build/pnr/final.def"
+command = "make -o build/pnr/final.def check_final_floorplan"
+says = "1 plain flops or latches"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "slvt_share"
+build = "bash tests/faults/slvt_share.sh build/pnr/final.def"
+command = "make -o build/pnr/final.def vt_share"
+says = "vt_share: FAIL"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+patch = "tests/faults/output_valid_reset.patch"
+command = "make sim"
+says = "unknown stream control"
+release = true
+
+[[fault]]
+name = "low_toggle_coverage"
+build = "python3 tests/faults/low_toggle_coverage.py build/toggle_coverage/coverage.dat"
+command = "make -o build/toggle_coverage/coverage.dat toggle_coverage"
+says = "toggle_coverage: FAIL toggle coverage"
+needs = ["build/toggle_coverage/coverage.dat"]
+release = true
+
+[[fault]]
+name = "truncated_spef"
+build = "bash tests/faults/truncated_spef.sh build/pnr/final/sibia_nr.spef"
+command = "make -o build/pnr/final/sibia_nr.odb -o build/pnr/final/sibia_nr.spef clock_report"
+says = "clock_report] Error"
+needs = ["build/pnr/final/sibia_nr.odb", "build/pnr/final/sibia_nr.spef"]
+release = true

@@ -62,7 +62,7 @@ PICTURE_COLORS = 64
 layout_picture: $(PNR_DIR)/place/sibia_nr.odb
 	LAYOUT_DEF=$(PNR_DIR)/place/sibia_nr.def LAYOUT_PNG=runs/sibia_nr_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
-	convert runs/sibia_nr_placed.png -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_placed.png
+	convert runs/sibia_nr_placed.png -strip -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_placed.png
 	ls -l runs/sibia_nr_placed.png
 
 # Clock tree, routing and the final design
@@ -120,7 +120,7 @@ define judge
 	exit $$status
 endef
 
-$(ECO_DIR)/routed.spef: flow/eco_extract.tcl $(PNR_DIR)/route/sibia_nr.odb
+$(ECO_DIR)/routed.spef: flow/eco_extract.tcl flow/kit_views.tcl $(PNR_DIR)/route/sibia_nr.odb
 	$(call extract,$(PNR_DIR)/route/sibia_nr.def,$@)
 
 $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/corner.tcl $(SDC_FUNC) \
@@ -135,7 +135,7 @@ $(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/report.tcl flow/checks.tcl flow/commo
 $(ECO_DIR)/sibia_nr.def $(ECO_DIR)/changes.txt: $(ECO_DIR)/sibia_nr.odb ;
 
 # Reuse the routed wires when the stage changed nothing
-$(ECO_DIR)/repaired.spef: flow/eco_extract.tcl $(ECO_DIR)/sibia_nr.odb
+$(ECO_DIR)/repaired.spef: flow/eco_extract.tcl flow/kit_views.tcl $(ECO_DIR)/sibia_nr.odb
 	if [ "$$(cat $(ECO_DIR)/changes.txt)" = unchanged ]; then \
 	  cp $(ECO_DIR)/routed.spef $@; \
 	else \
@@ -210,7 +210,7 @@ handoff: final views
 READ_VIEWS_DIR = $(HANDOFF_DIR)/read_views
 
 .PHONY: read_views
-read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl
+read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl flow/kit_views.tcl
 	mkdir -p $(READ_VIEWS_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$(READ_VIEWS_DIR) $(PNR) flow/read_views.tcl \
 	  > $(READ_VIEWS_DIR)/views.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/views.log; exit 1; }
@@ -224,5 +224,5 @@ read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl
 layout_picture_routed: $(PNR_DIR)/final.def
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=runs/sibia_nr_routed.png LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-	convert runs/sibia_nr_routed.png -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_routed.png
+	convert runs/sibia_nr_routed.png -strip -resize 800x -colors $(PICTURE_COLORS) PNG8:runs/sibia_nr_routed.png
 	ls -l runs/sibia_nr_routed.png

@@ -12,13 +12,7 @@ proc fail {message} {
 }
 
 # Read the kit's technology, cells and memories, then the block's abstract
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] kit_views.tcl]
 read_lef $views/sibia_nr.lef
 set db [ord::get_db]
 set tech [$db getTech]

@@ -1,17 +1,10 @@
 # Layout picture
 
-set platform $::env(PLATFORM_DIR)
 set def_file $::env(LAYOUT_DEF)
 set png_file $::env(LAYOUT_PNG)
 
 # Read the views and the placed design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] .. flow kit_views.tcl]
 puts "picture: reading $def_file"
 read_def $def_file
 

@@ -153,6 +153,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
      - n/a
+   * - `views-01`_
+     - 2026-12-21
+     - hand-off views read back in the router and timing engine
+     - +99.8 (SS model, port paths)
+     - n/a
+     - +1.3 (FF model, port paths)
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -169,3 +178,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _signoff-02: signoff-02.rst
 .. _eco-01: eco-01.rst
 .. _mutants-03: mutants-03.rst
+.. _views-01: views-01.rst

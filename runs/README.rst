@@ -162,6 +162,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
      - n/a
+   * - `signoff-03`_
+     - 2026-12-21
+     - whole sign-off from a clean checkout at 284021b, SIGNOFF PASS
+     - +36.1 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 21,252 (46.4% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -179,3 +188,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _eco-01: eco-01.rst
 .. _mutants-03: mutants-03.rst
 .. _views-01: views-01.rst
+.. _signoff-03: signoff-03.rst

@@ -14,15 +14,15 @@ buffer into the SI pin of the first flop of chain 0 (``retired_address[4]``
 of aggregation lane 0). Each cause was measured alone on the routed
 database of signoff-02, timing that one path at FF in the router:
 
-=====================================================  =========  ========
-Session                                                Slack      Change
-=====================================================  =========  ========
-Flow final report: SS and FF loaded, router's SPEF     5.62 ps
-FF alone, router's SPEF                                5.10 ps    -0.52
-FF alone, router's SPEF with the kit's via resistances 5.10 ps    0
-FF alone, the sign-off command's SPEF                  3.11 ps    -1.99
-The sign-off command's own report                      2.90 ps    -0.21
-=====================================================  =========  ========
+======================================================  =========  ========
+Session                                                 Slack      Change
+======================================================  =========  ========
+Flow final report: SS and FF loaded, router's SPEF      5.62 ps
+FF alone, router's SPEF                                 5.10 ps    -0.52
+FF alone, router's SPEF with the kit's via resistances  5.10 ps    0
+FF alone, the sign-off command's SPEF                   3.11 ps    -1.99
+The sign-off command's own report                       2.90 ps    -0.21
+======================================================  =========  ========
 
 * Parasitics, 2.0 ps. The router's extraction puts 0.642 fF on the hold
   buffer's output net where the sign-off SPEF has 0.625 fF, so the buffer is

@@ -32,7 +32,8 @@ Netlist
 -------
 
 Synthesis of the frozen RTL and of the RTL with the two checks wrote the same
-netlist, byte for byte, with 97,865 cells. Both have the SHA-256
+netlist, byte for byte (97,855 cells in the size check of signoff-03). Both
+have the SHA-256
 ``190726f6746335b9c6c1b1ca3fe387614ec4c2927dc6a0cf7bbf74263f75497f``.
 
 Mutants

@@ -45,16 +45,16 @@ The checks, as the run printed them (times in seconds from the start)::
 
 Slack per mode and corner, with extracted parasitics and 5% OCV (ps):
 
-=====  ======  =====  =====
-Mode   Corner  Setup  Hold
-=====  ======  =====  =====
-func   SS      +36.1  +17.8
-func   TT      +209.1 +12.6
-func   FF      +269.1 +2.9
-shift  SS      +146.9 +17.8
-shift  TT      +383.5 +12.6
-shift  FF      +510.9 +2.9
-=====  ======  =====  =====
+=====  ======  ======  =====
+Mode   Corner  Setup   Hold
+=====  ======  ======  =====
+func   SS      +36.1   +17.8
+func   TT      +209.1  +12.6
+func   FF      +269.1  +2.9
+shift  SS      +146.9  +17.8
+shift  TT      +383.5  +12.6
+shift  FF      +510.9  +2.9
+=====  ======  ======  =====
 
 Other figures of the run:
 

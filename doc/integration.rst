@@ -1,0 +1,608 @@
+Sibia-NR integration notes
+==========================
+
+``sibia_nr`` is the block-matching 3D-transform denoiser of the still-capture
+ISP, hardened as one flat ASAP7 macro that runs at 1.1 GHz. The ISP top holds
+two of them, one per camera pipe. Pixels enter on the west edge on a 64-bit
+AXI4-Stream and leave on the east edge on a second one. Software reaches the
+registers over APB on the south edge, and the core clock, the core reset and
+the scan ports are on the north edge. What the block does at its ports and
+registers is specified in *Sibia-NR interface*. These notes give what you need
+to place, connect, time and power each instance.
+
+The block was signed off in run signoff-03, a whole sign-off run from a clean
+checkout that ended in ``SIGNOFF PASS``. Its routed design is the one first
+made in run route-04, rebuilt unchanged. Every figure below is from signoff-03
+unless another run is named.
+
+Hand-off views
+--------------
+
+``make handoff`` brings the design up to date and writes the views to
+``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``sibia_nr.gds``
+     - The final DEF streamed by KLayout, with the kit's cell layouts merged
+       in at their own database unit (0.25 nm). The kit has no layout for the
+       memories, so the ten memory instances are empty cells named after their
+       masters (``fakeram7_128x64``, ``fakeram7_64x256``,
+       ``fakeregfile_128x64``).
+   * - LEF
+     - ``sibia_nr.lef``
+     - An abstract of the final database in which every used layer is
+       obstructed over the whole outline. The M7 obstruction is then replaced
+       by strips that leave each reserved track open (section M7
+       reservation).
+   * - SS Liberty
+     - ``sibia_nr_ss.lib``
+     - A timing model of the final design at SS (0.63 V, 100 C). It is made
+       in a session that reads only that corner's cell libraries, the
+       memories' typical view, the SPEF below and the functional constraints
+       without their port drivers, with propagated clocks, 5% OCV and the 10%
+       memory derate.
+   * - FF Liberty
+     - ``sibia_nr_ff.lib``
+     - The same at FF (0.77 V, 0 C).
+   * - Netlist
+     - ``sibia_nr.v``
+     - The netlist of the final database: scan flops, the stitched chains and
+       their lockup latch, the clock tree and the hold buffers.
+   * - SPEF
+     - ``sibia_nr.spef``
+     - OpenROAD's extraction of the routed DEF, with the kit's via
+       resistances set on the cut layers and the kit's RC rules, the same way
+       the sign-off command extracts it. One set of rules serves SS and FF.
+   * - SDC
+     - ``sibia_nr.sdc``
+     - The functional constraints as read on the final design with
+       propagated clocks, written back out, so that the reference register of
+       each port budget is resolved to a pin.
+   * - M7 track report
+     - ``m7_tracks.rpt``
+     - The check of the final DEF for shapes on reserved M7 tracks (section
+       M7 reservation).
+
+The LEF and both Liberty models are also released under ``views/``, and
+every whole sign-off run compares them with the ones that it has just built.
+``make read_views`` reads all of the views back as a top would: the LEF with
+the kit's technology LEF, the netlist linked against the kit's cells and the
+memories with the SPEF and the SDC on it, and each Liberty model in a top
+that holds one block against the port budgets (run views-01).
+
+After detailed routing, a timing-repair stage extracts the routed DEF as above
+and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
+repairs and reroutes only the nets it touches when a corner misses, passes the
+routed design on unchanged when neither does, and stops the build on any miss
+left after repair. The final design and every view come from that stage, and
+the SPEF is the one it extracted and judged. On the routed design of
+signoff-03 it found no miss (setup at SS +36.04 ps, hold at FF +3.11 ps), so
+it passes that design on unchanged (run eco-01).
+
+The Liberty models and the SDC cover the functional mode alone. Their
+constraints leave ``scan_en`` free, as the layout flow does, where sign-off
+holds it at 0, so they also time ``scan_en`` as an input against ``clk``. To
+time shift mode at the top, use the netlist and the SPEF with the block's
+shift constraints (``constraints/shift.sdc``).
+
+The kit gives the memories one typical timing view. The block uses it at
+every corner, derated by 10% each way, and adds the power that the
+specification states for each memory. The following figures rest on that view
+and are estimates: the slack of every path into or out of a memory at SS and
+FF, the power at the workload, and so the supply current and the static drop.
+The port arcs of the Liberty models do not rest on it, because no memory lies
+between a pin and its port register.
+
+Outline and pins
+----------------
+
+The outline is frozen. Its origin is the lower left corner, and the LEF gives
+the macro as ``CLASS BLOCK``:
+
+=========  ===========  ===========  ============  ===============================
+Area       Width (um)   Height (um)  Area (um2)    Inset from the die edge (um)
+=========  ===========  ===========  ============  ===============================
+Die        300.672      200.880      60,399
+Core       297.216      196.560      58,421        1.728 west and east, 2.16 south
+                                                   and north
+=========  ===========  ===========  ============  ===============================
+
+The signal pins, counted by edge and layer in the PINS section of the routed
+DEF of signoff-03, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 7 46 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span along the edge (um)
+   * - West
+     - M4
+     - 68
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``, ``s_axis_tready``
+     - y = 47.580 to 153.276
+   * - East
+     - M4
+     - 68
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``m_axis_tready``
+     - y = 103.260 to 138.876
+   * - South
+     - M5
+     - 83
+     - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``pclk``, ``presetn``
+     - x = 124.188 to 197.820
+   * - North
+     - M5
+     - 19
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x = 124.188 to 166.908
+
+Each signal pin is 0.024 um wide and reaches 0.084 um into the outline from
+its edge. Neighbouring pins are at least 0.096 um apart. The clocks, resets
+and scan ports stand at these centres:
+
+==================================  ======  ===========================
+Pin                                 Edge    Centre along the edge (um)
+==================================  ======  ===========================
+``clk``                             North   x = 166.908
+``rst_n``                           North   x = 145.980
+``scan_en``                         North   x = 142.332
+``scan_in[7]`` to ``scan_in[0]``    North   x = 124.188 to 124.860,
+                                            0.096 apart
+``scan_out[7:0]``                   North   x = 149.820 to 150.972
+``pclk``                            South   x = 189.852
+``presetn``                         South   x = 190.236
+==================================  ======  ===========================
+
+The supply pins are on M9, with short M8 pins at the west and east edges
+(section Power).
+
+Keep-out
+--------
+
+The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
+the reserved M7 tracks. The table below is derived from the LEF, from the
+floorplan script and from the special nets of the routed DEF of signoff-03. It
+gives what the block has at and over its edges and what you must leave there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Where
+     - What the block has there
+     - What the top must do
+   * - Around the outline
+     - No cell or row outside the core, which lies 1.728 um inside the west
+       and east edges and 2.16 um inside the south and north edges. The
+       supply shapes of M1 to M7 keep at least 1.728 um and 2.137 um from
+       those edges. The 238 signal pins sit on the edge.
+     - Leave a placement halo of 2 um, the keep-out that the block leaves
+       around its own memories, so that your rows end clear of the edge pins
+       and your wires can reach them on M4 and M5.
+   * - M1 to M6 over the block
+     - Obstructed
+     - Route nothing.
+   * - M7 over the block
+     - Obstructed except for 1,566 openings, one on each reserved track
+     - Route your buses on the reserved tracks only, at the default width
+       (0.032 um), with no via, because M6 and M8 are obstructed.
+   * - M8 at the west and east edges
+     - 25 straps, 1.6 um wide, run to both edges. Their ends are supply pins
+       0.04 um deep: VDD at y = 11.224 + 16.128 n um (n = 0 to 11), VSS at
+       y = 3.160 + 16.128 n um (n = 0 to 12).
+     - Continue a strap only on its own net, or keep the M8 spacing from
+       each end.
+   * - M9 over the block
+     - 55 supply pins (section Power), obstructed elsewhere
+     - Land your M9 on these pins, net for net, and run no other M9 across
+       the block.
+
+The 2 um halo is a choice made from the floorplan, not a rule that a check of
+the block has proved. DRC of the block ran inside its own outline only.
+
+Clocks
+------
+
+========  ======  ================  ======  ==============================
+Pin       Edge    Period            Domain  Use
+========  ======  ================  ======  ==============================
+``clk``   North   909 ps (1.1 GHz)  Core    Pipeline, registers and tables
+``pclk``  South   5 ns (200 MHz)    APB     APB interface only
+========  ======  ================  ======  ==============================
+
+The two clocks are asynchronous. Every crossing between them passes a two-flop
+synchronizer or a register that one holds stable, and the block's constraints
+bound each crossing at one core period (909 ps) and drop its hold check. In
+flat timing at the top, keep these bounds from the SDC view. Do not declare
+the two clocks as asynchronous clock groups, which would remove them.
+
+Insertion delay from the pin to the registers, at the rising edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 22 22 20 20
+
+   * - Clock
+     - Corner
+     - Port registers, mean (ps), clock report of signoff-03
+     - All registers, least to largest (ps), clock report of signoff-03
+     - Liberty model, min clock tree path (ps)
+     - Liberty model, max clock tree path (ps)
+   * - ``clk``
+     - SS
+     - 267.7
+     - 255.3 to 285.8
+     - 241.1
+     - 288.8
+   * - ``clk``
+     - FF
+     - 169.2
+     - 159.0 to 177.2
+     - 152.7
+     - 182.6
+   * - ``pclk``
+     - SS
+     - 62.9
+     - 59.9 to 63.7
+     - 50.6
+     - 58.6
+   * - ``pclk``
+     - FF
+     - 37.1
+     - 36.3 to 37.9
+     - 31.8
+     - 36.3
+
+The clock report takes each latency midway between early and late, with the
+derates. The ``clk`` pin loads your tree with
+2.46 fF (2.91 fF in the FF model) and ``pclk`` with
+2.71 fF (3.17 fF in the FF model).
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the pin. Balance the top's registers that face a port
+against that arrival: your clock must reach them one insertion delay after it
+reaches the block's pin, at SS and at FF alike. A clock tree builder at the
+top can take the clock-tree-path arcs of the Liberty models as the pin's own
+latency. Inside the block, the port registers of ``clk`` lie within 9.4 ps of
+the registers' mean at SS and 5.6 ps at FF, and signoff-03 measured 30.5 ps of
+clock skew and 13.8 ps at the port registers.
+
+The two blocks share no path, so each one is balanced only against the top
+logic that it talks to. ``clk`` and ``pclk`` need no balancing against each
+other in functional use. In shift both come from one clock (section Scan).
+
+Resets
+------
+
+Each domain has its own active-low reset pin, sampled by a two-flop
+synchronizer in that domain. The synchronizer has no asynchronous reset of its
+own, so its clock must run. You can drive either pin from any domain, and the
+top needs no synchronizer of its own for it. The reset acts from the third
+rising edge counted from the first edge that samples the pin low, and ends on
+the third rising edge counted from the first edge that samples it high. Until
+the reset acts, the logic behind the port runs on, so a transfer on the first
+two edges that sample the pin low is taken and then lost with the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset alone (``rst_n``)
+     - APB reset alone (``presetn``)
+   * - Minimum pulse
+     - 4 ``clk`` cycles (3.64 ns), ``clk`` running
+     - 4 ``pclk`` cycles (20 ns), ``pclk`` running
+   * - During the reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. The pipeline is
+       emptied and the stripe in flight is dropped. An APB access ends with
+       PSLVERR.
+     - ``apb_pready`` is low. An access in flight is abandoned, and whether
+       its write was performed is free.
+   * - What it resets
+     - CTRL, HEIGHT, WEIGHT_SHIFT and STATUS. The tables keep their contents.
+     - The APB interface, to idle. The core runs on with its registers and
+       tables.
+   * - First access after it
+     - APB: normal once the APB side has seen the core leave reset, which
+       takes up to three ``pclk`` cycles, and PSLVERR before that. Stream:
+       ``s_axis_tready`` rises after the 128-cycle clear of the aggregation
+       banks and once software sets CTRL.ENABLE, and beats are discarded
+       until one with TUSER.
+     - Normal.
+
+The tables have no reset. Program them before the first stripe after power-up.
+The full rules, including a core reset during an APB access, are in
+*Sibia-NR interface*, section Resets.
+
+Port budgets
+------------
+
+The outside share of each path, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 17 17
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - ``clk``
+     - 364 ps of 909
+     - 0
+   * - ``s_axis_tready``
+     - out
+     - ``clk``
+     - 364 ps
+     - 0
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - ``clk``
+     - 409 ps of 909
+     - 0
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 409 ps
+     - 0
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - in
+     - ``pclk``
+     - 2.5 ns of 5
+     - 0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - 2.5 ns
+     - 0
+   * - ``rst_n``, ``scan_en``, ``scan_in[6:0]``
+     - in
+     - ``clk``
+     - 364 ps
+     - 0
+   * - ``presetn``, ``scan_in[7]``
+     - in
+     - ``pclk``
+     - 364 ps
+     - 0
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - 364 ps
+     - 0
+
+Each budget counts from the mean clock arrival at the port registers, with a
+``BUFx2_ASAP7_75t_L`` driving every input and 10 fF on every output. The
+block was signed off with these drivers and loads, 27 ps of setup and 8 ps of
+hold uncertainty and 5% OCV. The Liberty models leave the drivers out, so your
+own drivers and loads are timed with them. The block's slew and capacitance
+checks saw only the 10 fF load, so buffer a longer wire close to an output
+pin. The share inside the block is derived in *Sibia-NR specification*,
+section Budgets.
+
+Every port except ``scan_en`` is registered at the boundary. Inputs go
+straight to a flop and outputs come straight from one, and each stream has a
+two-entry skid buffer, so that ``tready`` is a register output (*Sibia-NR
+interface*, section Ports). The clock report counts 136 port registers on
+``clk`` and 81 on ``pclk``. Each reset pin reaches only the first flop of its
+synchronizer, and ``scan_in`` reaches the first flop of its chain.
+``scan_en`` is not registered. It reaches every scan flop and the test enable
+of every clock gate.
+
+Scan
+----
+
+The 28,970 flops are scan flops in eight chains, stitched by location and
+balanced to within one flop (run scan-01):
+
+======  ===============  ================  ==============================  ===========
+Chain   In               Out               Length and clock                Output
+======  ===============  ================  ==============================  ===========
+0       ``scan_in[0]``   ``scan_out[0]``   3,622 flops on ``clk``          As shifted
+1       ``scan_in[1]``   ``scan_out[1]``   3,622 flops on ``clk``          As shifted
+2 to 6  ``scan_in[k]``   ``scan_out[k]``   3,621 flops on ``clk``          Inverted
+7       ``scan_in[7]``   ``scan_out[7]``   3,621 flops: 86 on ``pclk``,    Inverted
+                                           the lockup latch, then 3,535
+                                           on ``clk``
+======  ===============  ================  ==============================  ===========
+
+The kit's scan flop passes SI to its output inverted, so a chain of odd
+length delivers the complement of what was shifted in. A full load takes
+3,622 shift cycles. The shift simulation of the final netlist in signoff-03
+moved 29,494 bits through the eight chains with no error.
+
+To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
+The shift constraints make both clocks 10 ns from their own pins, in phase,
+and time the paths between them as synchronous, so drive both pins from the
+one shift clock. Chain 7
+passes from the APB flops to the core flops through a lockup latch
+(``DLLx1``, instance ``scan_lockup``) on ``pclk``, placed after the last APB
+flop. It is transparent while ``pclk`` is low, so it holds the last APB bit
+for half a shift period, and the core clock, whose tree is about 200 ps
+longer at SS, cannot race it.
+
+Hold ``scan_en`` at 0 in functional use. It should change only between shift
+and capture, at the tester's pace. Sign-off holds it at 0 in functional mode
+and at 1 in shift mode, so its change is timed only by the layout flow, at
+364 ps against ``clk``. A capture cycle with ``scan_en`` at 0 is a functional
+cycle.
+
+In shift mode every port has 4.0 ns of the 10 ns period outside the block,
+each way, with a minimum of 0, counted from the mean clock arrival as in
+functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
+against ``pclk`` and the other ports against ``clk``. The drivers and loads
+are those of functional mode. In signoff-03 shift mode had +146.9 ps of setup
+slack at SS and +2.9 ps of hold slack at FF.
+
+Power
+-----
+
+The block has VDD and VSS pins on M9 over nearly its whole height, and the M8 straps
+end in pins at the west and east edges:
+
+=====  =========================================  ====================================
+Net    M9 pins, 1.6 um wide, y = 2.151 to         M8 pins, 0.04 by 1.6 um, at both
+       198.729 um                                 the west and the east edge
+=====  =========================================  ====================================
+VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.128 n um
+VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
+=====  =========================================  ====================================
+
+The power check of signoff-03 ran the testbench's sustained workload on the
+final netlist with extracted wires at the 909 ps period, with the kit's
+typical libraries at 0.7 V and 25 C. The static drop was analysed at that
+power with ideal supplies on the M9 pins (VDD over its 27, VSS over its 28),
+so it is the block's own drop from its pins to its cells. The M8 edge pins
+were not supplies in that analysis, and no drop was analysed at SS or FF.
+
+=================================  ============================  =================
+Figure                             Value                         Run
+=================================  ============================  =================
+Power at the workload              118.6 mW at 0.7 V             signoff-03
+Of it in the memories              67.1 mW                       signoff-03
+Mean supply current                169 mA (118.6 mW at 0.7 V)    from signoff-03
+Static drop, VDD                   1.54% (10.8 mV)               signoff-03
+Static drop, VSS                   1.00% (7.0 mV)                signoff-03
+=================================  ============================  =================
+
+The drop at the top adds to the block's. The block uses 1.54% on VDD and 1.00%
+on VSS. If the top holds the drop from its supply to the block's cells to the
+same 2% per rail (14.0 mV at 0.7 V), its own grid may drop at most 0.46%
+(3.2 mV) on VDD and 1.00% (7.0 mV) on VSS at the M9 pins of each instance. The power, the current and the drop rest on the memories'
+stated power and are estimates.
+
+M7 reservation
+--------------
+
+The ISP top routes its buses between ISP stages on every third M7 track
+across the block, counted from the die's west edge. M7 runs north to south,
+so its tracks are columns over the whole height:
+
+==================  ==========  =====================================
+Tracks              Count       Position from the west edge (um)
+==================  ==========  =====================================
+M7 tracks           4,698       x = 0.016 + 0.064 k, k = 0 to 4,697
+Reserved tracks     1,566       x = 0.144 + 0.192 n, n = 0 to 1,565
+                                (k = 2, 5, 8 and so on)
+==================  ==========  =====================================
+
+From the floorplan on, each reserved track carries a routing blockage of the
+wire width (0.032 um) over the whole die height, so no wire of the block is
+routed on it. The block's M7 supply pads lie on other tracks and keep the wire
+spacing to the reserved ones. In the LEF the M7 obstruction is 1,566 strips
+that leave 0.096 um open around each reserved track, which is the wire width
+plus the wire spacing (0.032 um) on either side. A wire of the default width
+on a reserved track therefore keeps its spacing to the block's own M7 on the
+tracks beside it. The last opening reaches the east edge.
+
+These positions hold for the block placed in R0 or MX. Flipped east to west
+(MY or R180), its M7 tracks lie at x = 0.048 + 0.064 k from its new west
+edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
+its open tracks fall on the tracks of your buses.
+
+The track report states the reservation and what the block has on M7. That
+of the design of signoff-03 reads::
+
+    M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
+    Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
+    Reserved: every 3rd track from the west edge, 1566 tracks at x = 0.144 + 0.192 n um
+    Routing blockages on reserved tracks: 1566 of 1566
+    M7 clock patches: 3, 0.096 um long
+    M7 clock vias: 5659, 305.586 um long
+    M7 clock wires: 3548, 16485.440 um long
+    M7 signal patches: 17, 0.544 um long
+    M7 signal vias: 8613, 465.102 um long
+    M7 signal wires: 4975, 32664.928 um long
+    M7 supply vias: 57450, 3102.300 um long
+    M7 supply wires: 9575, 2049.050 um long
+    Shapes on reserved tracks: none
+    Result: PASS
+
+After the DEF, the die and the track grid, it counts the reserved tracks that
+carry a blockage, then the block's M7 shapes by net kind (clock, signal,
+supply) and shape (wires, vias, patches) with their number and length. The
+result is PASS only when every reserved track is blocked and no wire, via,
+patch or pin touches one. Otherwise it is FAIL, and one line follows for each
+offending shape, with its net, its track and its box.
+
+Open points and weak margins
+----------------------------
+
+Every check of signoff-03 passed. These points passed with little margin, or
+were checked only in part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Point
+     - Figure
+     - What it means at the top
+   * - Hold at FF
+     - +2.9 ps worst (signoff-03), from ``scan_in[0]`` through one hold
+       buffer into SI of chain 0's first flop (``retired_address[4]`` of
+       aggregation lane 0, run eco-01). Shift mode reads the same +2.9 ps.
+     - The budget allows ``scan_in[0]`` to change from the moment the clock
+       reaches the port registers. Keep your own hold margin on the scan
+       inputs, where a delay cell outside the block costs little.
+   * - Flat timing
+     - Flat timing at a top can read hold inside a block a few ps worse than
+       the block's own run. On this endpoint two sessions differed by 2.7 ps
+       (run eco-01): 2.0 ps from the parasitics, 0.5 ps from loading both
+       corners in one session and 0.2 ps between timers.
+     - Time the block flat with its SPEF at FF, and check hold inside it
+       again, before you rely on the 2.9 ps.
+   * - Memories
+     - Typical-only timing views, derated 10%, and stated power
+     - The memory paths, the power, the current and the drop are estimates.
+   * - DRC
+     - Run on 131 of the 651 windows of 10 um that the sign-off command
+       draws. 0 markers in judged rules, 63,395 in 13 rules that stock blocks
+       break too.
+     - The rest of the block, the abutment with the top and the memories,
+       empty in the GDS, are unchecked.
+   * - Equivalence
+     - The project's equivalence job treats unknowns of the RTL as
+       don't-care. The sign-off's own check proved all but 4 of 88,422
+       compare points (bits of ``add_product_even`` in two aggregation lanes)
+       and held those over 20,000 random cycles, with ``scan_en`` at 0 and
+       the scan outputs left out.
+     - Where the RTL holds an unknown, for example in a datapath register or
+       table entry that has no reset and has not been written, the netlist
+       may hold any value. Compare RTL and netlist simulations at the top only
+       on values that software or the stream has written.
+   * - Shift mode
+     - The crossing check did not search the shift mode, and the Liberty and
+       SDC views are functional only.
+     - Time and check shift mode flat at the top.
+   * - Parasitics
+     - One set of RC rules serves SS and FF.
+     - The FF hold figures carry no separate minimum-RC extraction.
+   * - Views
+     - The Liberty models give the clock insertion only as clock tree paths
+       on the clock pins, and one range for all of a clock's registers. Read
+       back in a top, the FF model left +1.3 ps of hold on ``scan_in[0]``
+       (run views-01).
+     - Propagate your clocks into the block, and check the models against
+       flat timing of the netlist and SPEF at both corners before you close
+       the top on them.

@@ -17,7 +17,7 @@ The checks, as the run printed them (times in seconds from the start)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [reason shortened here: no locked copy beside the clean checkout]
     PASS  size         2 of 2 items passed, 78 s
     PASS  structure    7 of 7 items passed, 111 s
     PASS  design       14 of 14 items passed, 162 s

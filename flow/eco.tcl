@@ -28,10 +28,9 @@ puts "eco: misses in the routed design: $misses"
 
 # Pass the routed design on untouched when nothing fails
 if {$total == 0} {
-  # Date the copies now, since a copy keeps the routed files' older date
+  # The make rule dates the copies after the stage
   foreach suffix {odb def v} {
     file copy -force $route_dir/sibia_nr.$suffix $out_dir/sibia_nr.$suffix
-    file mtime $out_dir/sibia_nr.$suffix [clock seconds]
   }
   set channel [open $out_dir/changes.txt w]
   puts $channel "unchanged"

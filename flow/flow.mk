@@ -127,10 +127,14 @@ $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/cor
   $(ECO_DIR)/routed.spef
 	$(call judge,$(PNR_DIR)/route/sibia_nr.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/routed)
 
+# A design passed on unchanged is a copy of the routed files, whose dates are
+# older than the judgement's: the stage's outputs are dated after the stage,
+# to the nanosecond, so that the next make finds them up to date.
 $(ECO_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
 $(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
   $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv
 	$(call run_stage,eco,eco)
+	touch $(ECO_DIR)/sibia_nr.odb $(ECO_DIR)/sibia_nr.def $(ECO_DIR)/sibia_nr.v $(ECO_DIR)/changes.txt
 
 $(ECO_DIR)/sibia_nr.def $(ECO_DIR)/changes.txt: $(ECO_DIR)/sibia_nr.odb ;
 

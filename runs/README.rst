@@ -171,6 +171,15 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - 21,252 (46.4% util.)
+   * - `release-1.0`_
+     - 2026-12-21
+     - release run from a clean checkout at caba67c, release bars, SIGNOFF PASS
+     - +36.1 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 21,252 (46.4% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -189,3 +198,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _mutants-03: mutants-03.rst
 .. _views-01: views-01.rst
 .. _signoff-03: signoff-03.rst
+.. _release-1.0: release-1.0.rst

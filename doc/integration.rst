@@ -10,10 +10,12 @@ the scan ports are on the north edge. What the block does at its ports and
 registers is specified in *Sibia-NR interface*. These notes give what you need
 to place, connect, time and power each instance.
 
-The block was signed off in run signoff-03, a whole sign-off run from a clean
+This is release 1.0 of the block, commit caba67c. It was signed off in run
+release-1.0, a whole sign-off run with the release bars from a clean
 checkout that ended in ``SIGNOFF PASS``. Its routed design is the one first
-made in run route-04, rebuilt unchanged. Every figure below is from signoff-03
-unless another run is named.
+made in run route-04, rebuilt unchanged, and the earlier whole run signoff-03
+gave the same figures. Every figure below is from release-1.0 unless another
+run is named.
 
 Hand-off views
 --------------
@@ -83,7 +85,7 @@ repairs and reroutes only the nets it touches when a corner misses, passes the
 routed design on unchanged when neither does, and stops the build on any miss
 left after repair. The final design and every view come from that stage, and
 the SPEF is the one it extracted and judged. On the routed design of
-signoff-03 it found no miss (setup at SS +36.04 ps, hold at FF +3.11 ps), so
+release-1.0 it found no miss (setup at SS +36.04 ps, hold at FF +3.11 ps), so
 it passes that design on unchanged (run eco-01).
 
 The Liberty models and the SDC cover the functional mode alone. Their
@@ -115,7 +117,7 @@ Core       297.216      196.560      58,421        1.728 west and east, 2.16 sou
 =========  ===========  ===========  ============  ===============================
 
 The signal pins, counted by edge and layer in the PINS section of the routed
-DEF of signoff-03, are:
+DEF of release-1.0, are:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +178,7 @@ Keep-out
 
 The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
 the reserved M7 tracks. The table below is derived from the LEF, from the
-floorplan script and from the special nets of the routed DEF of signoff-03. It
+floorplan script and from the special nets of the routed DEF of release-1.0. It
 gives what the block has at and over its edges and what you must leave there.
 
 .. list-table::
@@ -239,8 +241,8 @@ Insertion delay from the pin to the registers, at the rising edge:
 
    * - Clock
      - Corner
-     - Port registers, mean (ps), clock report of signoff-03
-     - All registers, least to largest (ps), clock report of signoff-03
+     - Port registers, mean (ps), clock report of release-1.0
+     - All registers, least to largest (ps), clock report of release-1.0
      - Liberty model, min clock tree path (ps)
      - Liberty model, max clock tree path (ps)
    * - ``clk``
@@ -279,7 +281,7 @@ against that arrival: your clock must reach them one insertion delay after it
 reaches the block's pin, at SS and at FF alike. A clock tree builder at the
 top can take the clock-tree-path arcs of the Liberty models as the pin's own
 latency. Inside the block, the port registers of ``clk`` lie within 9.4 ps of
-the registers' mean at SS and 5.6 ps at FF, and signoff-03 measured 30.5 ps of
+the registers' mean at SS and 5.6 ps at FF, and release-1.0 measured 30.5 ps of
 clock skew and 13.8 ps at the port registers.
 
 The two blocks share no path, so each one is balanced only against the top
@@ -428,7 +430,7 @@ Chain   In               Out               Length and clock                Outpu
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in signoff-03
+3,622 shift cycles. The shift simulation of the final netlist in release-1.0
 moved 29,494 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
@@ -451,7 +453,7 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In signoff-03 shift mode had +146.9 ps of setup
+are those of functional mode. In release-1.0 shift mode had +146.9 ps of setup
 slack at SS and +2.9 ps of hold slack at FF.
 
 Power
@@ -468,7 +470,7 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of signoff-03 ran the testbench's sustained workload on the
+The power check of release-1.0 ran the testbench's sustained workload on the
 final netlist with extracted wires at the 909 ps period, with the kit's
 typical libraries at 0.7 V and 25 C. The static drop was analysed at that
 power with ideal supplies on the M9 pins (VDD over its 27, VSS over its 28),
@@ -478,11 +480,11 @@ were not supplies in that analysis, and no drop was analysed at SS or FF.
 =================================  ============================  =================
 Figure                             Value                         Run
 =================================  ============================  =================
-Power at the workload              118.6 mW at 0.7 V             signoff-03
-Of it in the memories              67.1 mW                       signoff-03
-Mean supply current                169 mA (118.6 mW at 0.7 V)    from signoff-03
-Static drop, VDD                   1.54% (10.8 mV)               signoff-03
-Static drop, VSS                   1.00% (7.0 mV)                signoff-03
+Power at the workload              118.6 mW at 0.7 V             release-1.0
+Of it in the memories              67.1 mW                       release-1.0
+Mean supply current                169 mA (118.6 mW at 0.7 V)    from release-1.0
+Static drop, VDD                   1.54% (10.8 mV)               release-1.0
+Static drop, VSS                   1.00% (7.0 mV)                release-1.0
 =================================  ============================  =================
 
 The drop at the top adds to the block's. The block uses 1.54% on VDD and 1.00%
@@ -521,7 +523,7 @@ edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
 its open tracks fall on the tracks of your buses.
 
 The track report states the reservation and what the block has on M7. That
-of the design of signoff-03 reads::
+of the design of release-1.0 reads::
 
     M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
@@ -548,7 +550,7 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of signoff-03 passed. These points passed with little margin, or
+Every check of release-1.0 passed. These points passed with little margin, or
 were checked only in part:
 
 .. list-table::
@@ -559,7 +561,7 @@ were checked only in part:
      - Figure
      - What it means at the top
    * - Hold at FF
-     - +2.9 ps worst (signoff-03), from ``scan_in[0]`` through one hold
+     - +2.9 ps worst (release-1.0), from ``scan_in[0]`` through one hold
        buffer into SI of chain 0's first flop (``retired_address[4]`` of
        aggregation lane 0, run eco-01). Shift mode reads the same +2.9 ps.
      - The budget allows ``scan_in[0]`` to change from the moment the clock
@@ -571,7 +573,8 @@ were checked only in part:
        (run eco-01): 2.0 ps from the parasitics, 0.5 ps from loading both
        corners in one session and 0.2 ps between timers.
      - Time the block flat with its SPEF at FF, and check hold inside it
-       again, before you rely on the 2.9 ps.
+       again, before you rely on the 2.9 ps. Between registers inside the
+       block, the worst hold at FF in release-1.0 is +7.9 ps.
    * - Memories
      - Typical-only timing views, derated 10%, and stated power
      - The memory paths, the power, the current and the drop are estimates.
@@ -583,10 +586,10 @@ were checked only in part:
        empty in the GDS, are unchecked.
    * - Equivalence
      - The project's equivalence job treats unknowns of the RTL as
-       don't-care. The sign-off's own check proved all but 4 of 88,422
-       compare points (bits of ``add_product_even`` in two aggregation lanes)
-       and held those over 20,000 random cycles, with ``scan_en`` at 0 and
-       the scan outputs left out.
+       don't-care. The sign-off's own check proved all but 8 of 88,422
+       compare points (bits of ``add_product_even`` and ``add_product_odd``
+       in aggregation lane 0 and others) and held those over 64 random runs
+       of 20,000 cycles, with ``scan_en`` at 0 and the scan outputs left out.
      - Where the RTL holds an unknown, for example in a datapath register or
        table entry that has no reset and has not been written, the netlist
        may hold any value. Compare RTL and netlist simulations at the top only

@@ -30,8 +30,12 @@ stages (06:59:04 to 06:59:40), after the hand-off views had been written at
 06:59:03. Both passes made the same design: the sign-off command read the
 second pass's files, the rebuilt views equal the committed ones, and the
 netlist, SDC, LEF, Liberty models and M7 track report of the run are byte
-for byte those of the working build. A later commit dates the stage's
-outputs after it to the nanosecond; it changes no result.
+for byte those of the working build. Commit b235f69 dates the stage's
+outputs after it to the nanosecond. In a fresh clone at that commit with an
+empty build folder, ``make handoff`` ran the flow once, and a second
+``make handoff`` redid no stage: it ran only the M7 track check, which runs
+every time, and the copies into ``build/handoff``. The LEF, both Liberty
+models and the netlist it built equal those of this run.
 
 The repair stage judged the routed design at SS and at FF, each corner in a
 session of its own, and found no miss: setup at SS +36.04 ps, hold at SS
@@ -106,7 +110,8 @@ The checks, as the run printed them (times in seconds from the start)::
 The report marks the run as a release run, with no check left out. The
 pending list was empty. Against signoff-03, lock now compared the locked
 files, and rebuilt and the seven release faults are new; every figure that
-both runs give is the same.
+both runs give is the same. The worst paths of each mode and corner are
+those that signoff-03 shows, with the same slack.
 
 Slack per mode and corner, with extracted parasitics and 5% OCV (ps):
 

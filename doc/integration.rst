@@ -566,7 +566,11 @@ were checked only in part:
        aggregation lane 0, run eco-01). Shift mode reads the same +2.9 ps.
      - The budget allows ``scan_in[0]`` to change from the moment the clock
        reaches the port registers. Keep your own hold margin on the scan
-       inputs, where a delay cell outside the block costs little.
+       inputs, where a delay cell outside the block costs little. The
+       margin assumes the specified ``BUFx2_ASAP7_75t_L`` driver: timed with
+       an ideal edge at the pin, the same path reads -1.6 ps at FF, while
+       every other hold path of the block keeps +7.8 ps or more
+       (release-1.0).
    * - Flat timing
      - Flat timing at a top can read hold inside a block a few ps worse than
        the block's own run. On this endpoint two sessions differed by 2.7 ps

@@ -210,3 +210,29 @@ mutant check's four survivors are those of mutants-03: two equivalent, and
 two that the stack word check catches, which the command's mutant runs read
 without. The memory timing and power rest on typical-only views and stated
 power, and one set of RC rules serves both corners.
+
+Hold at ``scan_in[0]`` without a port driver
+--------------------------------------------
+
+The session that writes the FF Liberty model times the block with the
+constraints that the models use, which leave out the ``BUFx2_ASAP7_75t_L``
+that the specification puts on every input, and it printed a worst hold
+slack of -1.6 ps. A one-off timing session on this run's final database (FF
+libraries alone, the views' constraints, the final SPEF; its script was not
+kept) gave the five worst hold endpoints of ``clk``::
+
+    u_nr_back.u_aggregate.lane[0].u_lane.retired_address[4]$_DFF_P_/SI   -1.60 (VIOLATED)
+    u_nr_front.u_block_match.g_window[11].stored[126]$_DFF_P_/SI          7.82 (MET)
+    u_nr_front.u_block_match.g_window[3].stored[95]$_DFF_P_/SI            8.02 (MET)
+    u_nr_front.u_line_buffer.pending_data[32]$_DFFE_PP_/SI                8.05 (MET)
+    u_nr_transform.u_dct_inv.u_row.half_sum_stage[160]$_DFF_P_/SI         8.06 (MET)
+
+and +8.5 ps on ``pclk``. The first is the sign-off's worst path, from
+``scan_in[0]`` through a repair buffer and one hold buffer into chain 0's
+first flop. With an ideal edge at the port in place of the specified
+driver, its slack is 4.5 ps below the sign-off's. Under the specification's
+driver the path has +2.9 ps (sign-off) and, through the FF model in a top,
++1.3 ps (views-01). A top that drives ``scan_in[0]`` harder than a
+``BUFx2_ASAP7_75t_L``, or with a sharper edge, must add hold delay ahead of
+the pin. Every other hold path of the block keeps +7.8 ps or more in this
+session.

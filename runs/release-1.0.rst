@@ -167,7 +167,12 @@ The rebuilt check compared the committed views with the ones just built in
 and ``views/sibia_nr_ff.lib`` with 0 entries differing. The netlist, SDC
 and M7 track report of the run are byte for byte those that views-01 read
 back, the SPEF differs only in its date line, and the GDS compares equal in
-KLayout's layout comparison.
+KLayout's layout comparison. ``make read_views`` on this run's build after
+it printed the figures of views-01: the LEF with 240 pins and 1,566 M7
+openings, the netlist linked with 1,172,033 instances and 10 memories,
+setup +36.0 ps and hold +17.7 ps at SS with the SPEF and SDC, and port paths
+through the SS model at +99.8 ps setup and through the FF model at +1.3 ps
+hold, both models meeting the port budgets.
 
 Faults
 ------

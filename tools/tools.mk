@@ -116,9 +116,11 @@ PNR = laypnr -no_init -no_splash -exit
 
 # Scan shift simulation of the stitched netlist
 # The bench is written from the chain map and the stitched netlist.
-# SCAN_SIM_NETLIST may name another copy of that netlist to shift through it.
+# SCAN_SIM_NETLIST may name another copy of that netlist to shift through it,
+# and CHAIN_MAP the map of a later stage that reorders the chains.
 SCAN_DIR = build/scan
 STITCH_NETLIST = $(PNR_DIR)/stitch/$(TOP).v
+CHAIN_MAP = $(PNR_DIR)/stitch/chains.txt
 SCAN_SIM_NETLIST ?= $(STITCH_NETLIST)
 SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
@@ -126,9 +128,9 @@ SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
 .PHONY: scan_sim
 scan_sim: $(SCAN_DIR)/scan_sim.log
 
-$(SCAN_DIR)/scan_shift_tb.sv $(SCAN_DIR)/cells.v &: scripts/scan_shift_bench.py $(PNR_DIR)/stitch/chains.txt $(STITCH_NETLIST)
+$(SCAN_DIR)/scan_shift_tb.sv $(SCAN_DIR)/cells.v &: scripts/scan_shift_bench.py $(CHAIN_MAP) $(STITCH_NETLIST)
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_shift_bench.py --chains $(PNR_DIR)/stitch/chains.txt --netlist $(STITCH_NETLIST) \
+	python3 scripts/scan_shift_bench.py --chains $(CHAIN_MAP) --netlist $(STITCH_NETLIST) \
 	  --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out-dir $(SCAN_DIR) $(SCAN_LIBS)
 
 $(SCAN_DIR)/scan_sim.log: $(SCAN_DIR)/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_SIM_NETLIST) $(MACRO_MODELS)

@@ -128,8 +128,9 @@ SIGNOFF_POWER = build/signoff/$(TOP)/power/instances.tsv
 
 .PHONY: signoff_scripts scan_sim_final vt_share check_final_floorplan hold_buffers
 
-scan_sim_final: $(FINAL_DIR)/sibia_nr.v
-	$(MAKE) --no-print-directory scan_sim STITCH_NETLIST=$(FINAL_DIR)/sibia_nr.v SCAN_DIR=build/scan_final
+scan_sim_final: $(FINAL_DIR)/sibia_nr.v $(PNR_DIR)/order/chains.txt
+	$(MAKE) --no-print-directory scan_sim STITCH_NETLIST=$(FINAL_DIR)/sibia_nr.v CHAIN_MAP=$(PNR_DIR)/order/chains.txt \
+	  SCAN_DIR=build/scan_final
 
 vt_share: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/vt_share.py --def $<

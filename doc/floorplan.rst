@@ -181,6 +181,19 @@ After the floorplan every ``DFFHQNx*`` flop is replaced by its ``SDFHx*``
 twin with the same name and nets. SE is on ``scan_en``, and SI is tied to VSS
 until placement stitches the chains.
 
+The stitch stage after placement links the chains by location, so that the
+placed netlist holds eight balanced chains and a chain map. Once the clock
+tree stands, the order stage links them again along the tree. Each flop
+belongs to its leaf, the clock net on its CLK pin. The leaves are visited
+depth first through the tree buffers and clock gates, nearest first, so that
+consecutive leaves share the longest part of the clock path, and the flops of
+a leaf are linked by a short serpentine. The sequence is cut into eight chains
+balanced to within one flop. Chain 7 takes the ``pclk`` flops first, then the
+lockup latch, then ``clk`` flops. Every other chain starts on the leaf of its
+share whose clock arrival is nearest the mean, so its port sees a typical
+clock. The stage writes ``build/pnr/order/chains.txt``, which the shift
+simulation of the final netlist reads.
+
 Checks
 ------
 

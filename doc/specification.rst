@@ -355,9 +355,12 @@ Scan and clock gating
 There are two timing modes, ``func`` and ``shift``. In ``shift`` both clocks
 run at 100 MHz and ``scan_en`` is 1. Eight chains are stitched by placement
 and balanced to within one flop, with a lockup latch where a chain passes from
-``pclk`` to ``clk``. The kit's scan flop gives QN as the complement of SI in
-shift, so a chain inverts only when its length is odd, and the shift
-simulation predicts each chain's output from the stitched netlist.
+``pclk`` to ``clk``. Once the clock tree is built they are linked again in the
+order of the tree's leaves, so that neighbours in a chain share their clock
+path and need no hold buffers. The kit's scan flop gives QN as the complement
+of SI in shift, so a chain inverts only when its length is odd, and the shift
+simulation predicts each chain's output from the final netlist and its chain
+map.
 
 Clock gates sit behind the ``clock_gate`` wrapper on an ICG cell, with the
 test enable on ``scan_en``. They gate the transpose planes and corner turns by

@@ -135,22 +135,17 @@ estimate_parasitics -placement
 report_stage "cts: built"
 report_clocks "cts: built"
 
-# Repair setup, then hold at both corners, and legalize
+# Repair setup and legalize.
+# Hold is repaired two stages on, once the scan chains follow the tree.
 puts "cts: repairing setup"
 repair_timing -setup
-detailed_placement
-estimate_parasitics -placement
-puts "cts: repairing hold"
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
 # Report the repaired tree and paths
 estimate_parasitics -placement
 report_checks -path_delay max -corner ss -group_path_count 5 -format end
-report_checks -path_delay min -corner ff -group_path_count 5 -format end
 report_checks -path_delay max -corner ss -fields {slew cap fanout}
-report_checks -path_delay min -corner ff -fields {slew cap fanout}
 report_stage cts
 report_clocks cts
 

@@ -43,14 +43,18 @@ read_db $route_dir/sibia_nr.odb
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold_edge.tcl]
 set block [ord::get_db_block]
 
-# Read the extracted wires at both corners, the constraints behind the tree, and the wires again
+# Read the extracted wires at both corners, the constraints behind the tree with an
+# ideal edge at the data pins for hold, and the wires again
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FUNC)
+set constraints [hold_edge_constraints $::env(SDC_FUNC) $out_dir]
+read_sdc_strict $constraints
+file delete $constraints
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }

@@ -8,14 +8,18 @@ set report $::env(ECO_REPORT)
 set_thread_count $::env(THREADS)
 
 # Read the design, this corner's libraries alone, the constraints and the wires.
+# Hold is judged from an ideal edge at the data pins, as the flow repairs it.
 # One corner a session, as at sign-off: with both loaded, the port budgets'
 # reference register is picked against both corners and moves the hold figure.
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] hold_edge.tcl]
 read_db $::env(ECO_ODB)
 read_corner_libraries $platform $corner
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+set constraints [hold_edge_constraints $::env(SDC_FUNC) [file dirname $report]]
+read_sdc $constraints
+file delete $constraints
 read_spef $spef
 puts "eco judge: $::env(ECO_ODB) at $tag with [file tail $spef]"
 

@@ -67,7 +67,7 @@ layout_picture: $(PNR_DIR)/place/sibia_nr.odb
 
 # Clock tree, routing and the final design
 # Only one of these runs at a time, so each takes eight threads.
-.PHONY: cts route final check_m7_tracks clock_report views handoff layout_picture_routed
+.PHONY: cts order hold route final check_m7_tracks clock_report views handoff layout_picture_routed
 
 ROUTE_THREADS = 8
 FINAL_DIR = $(PNR_DIR)/final
@@ -75,6 +75,8 @@ VIEWS_DIR = $(PNR_DIR)/views
 HANDOFF_DIR = build/handoff
 
 cts: $(PNR_DIR)/cts/sibia_nr.odb
+order: $(PNR_DIR)/order/sibia_nr.odb
+hold: $(PNR_DIR)/hold/sibia_nr.odb
 route: $(PNR_DIR)/route/sibia_nr.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check_m7_tracks
 
@@ -83,9 +85,23 @@ $(PNR_DIR)/cts/sibia_nr.odb: flow/cts.tcl flow/report.tcl flow/checks.tcl flow/c
   $(PNR_DIR)/stitch/sibia_nr.odb
 	$(call run_stage,cts,cts)
 
+# Scan order along the tree, ahead of hold repair
+$(PNR_DIR)/order/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/order/sibia_nr.odb: flow/scan_order.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+  $(PNR_DIR)/cts/sibia_nr.odb $(PNR_DIR)/stitch/chains.txt
+	$(call run_stage,order,scan_order)
+
+# The order stage writes its netlist and chain map beside its database
+$(PNR_DIR)/order/sibia_nr.v $(PNR_DIR)/order/chains.txt: $(PNR_DIR)/order/sibia_nr.odb ;
+
+$(PNR_DIR)/hold/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/hold/sibia_nr.odb: flow/hold.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl \
+  $(SDC_FUNC) $(PNR_DIR)/order/sibia_nr.odb
+	$(call run_stage,hold,hold)
+
 $(PNR_DIR)/route/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
-  $(PNR_DIR)/cts/sibia_nr.odb
+$(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl \
+  $(SDC_FUNC) $(PNR_DIR)/hold/sibia_nr.odb
 	$(call run_stage,route,route)
 
 # Timing repair on the routed design
@@ -123,7 +139,7 @@ endef
 $(ECO_DIR)/routed.spef: flow/eco_extract.tcl flow/kit_views.tcl $(PNR_DIR)/route/sibia_nr.odb
 	$(call extract,$(PNR_DIR)/route/sibia_nr.def,$@)
 
-$(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/corner.tcl $(SDC_FUNC) \
+$(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/hold_edge.tcl flow/corner.tcl $(SDC_FUNC) \
   $(ECO_DIR)/routed.spef
 	$(call judge,$(PNR_DIR)/route/sibia_nr.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/routed)
 
@@ -131,7 +147,7 @@ $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/cor
 # older than the judgement's: the stage's outputs are dated after the stage,
 # to the nanosecond, so that the next make finds them up to date.
 $(ECO_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+$(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
   $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv
 	$(call run_stage,eco,eco)
 	touch $(ECO_DIR)/sibia_nr.odb $(ECO_DIR)/sibia_nr.def $(ECO_DIR)/sibia_nr.v $(ECO_DIR)/changes.txt
@@ -147,7 +163,7 @@ $(ECO_DIR)/repaired.spef: flow/eco_extract.tcl flow/kit_views.tcl $(ECO_DIR)/sib
 	fi
 
 # Judge the repaired design, and fail on any miss left at either corner
-$(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv &: flow/eco_judge.tcl flow/corner.tcl $(SDC_FUNC) \
+$(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv &: flow/eco_judge.tcl flow/hold_edge.tcl flow/corner.tcl $(SDC_FUNC) \
   $(ECO_DIR)/repaired.spef
 	$(call judge,$(ECO_DIR)/sibia_nr.odb,$(ECO_DIR)/repaired.spef,$(ECO_DIR)/repaired)
 	awk -F '\t' '{ lines++ } NF != 4 || $$4 !~ /^[0-9]+$$/ { print "eco: unreadable line: " $$0; bad = 1 } \

@@ -1,16 +1,19 @@
 # Routing
 
-read_db $::env(BUILD_DIR)/cts/sibia_nr.odb
+read_db $::env(BUILD_DIR)/hold/sibia_nr.odb
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold_edge.tcl]
 
 set out_dir $::env(BUILD_DIR)/route
 file mkdir $out_dir
 
-# Read the constraints behind the built tree
+# Read the constraints behind the built tree, with an ideal edge at the data pins for hold
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FUNC)
+set constraints [hold_edge_constraints $::env(SDC_FUNC) $out_dir]
+read_sdc_strict $constraints
+file delete $constraints
 
 # Route signals and clocks on M2 to M7, keeping a quarter of each layer for the detailed router
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -60,11 +63,15 @@ global_route -guide_file $out_dir/sibia_nr.guide \
 estimate_parasitics -global_routing
 report_stage "route: global"
 
-# Repair setup and hold on the global routes, and route the changed nets again
+# Repair setup and hold on the global routes, and route the changed nets again.
+# Setup is repaired to 20 ps, since the worst paths on global routes have
+# read 16 to 19 ps below their extracted slack at SS; the margin keeps the
+# extracted slack from resting on which paths repair happened to pass by.
 puts "route: repairing timing on the global routes"
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20
+write_db $out_dir/sibia_nr_prehold.odb
+repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 check_placement -verbose

@@ -132,9 +132,9 @@ release = true
 [[fault]]
 name = "scan_enable_cut"
 build = "python3 tests/faults/scan_enable_cut.py build/pnr/final/sibia_nr.v"
-command = "make --no-print-directory scan_sim STITCH_NETLIST=build/pnr/final/sibia_nr.v SCAN_DIR=build/scan_final -o build/pnr/stitch/chains.txt -o build/pnr/final/sibia_nr.v -W scripts/scan_shift_bench.py"
+command = "make --no-print-directory scan_sim STITCH_NETLIST=build/pnr/final/sibia_nr.v CHAIN_MAP=build/pnr/order/chains.txt SCAN_DIR=build/scan_final -o build/pnr/order/chains.txt -o build/pnr/final/sibia_nr.v -W scripts/scan_shift_bench.py"
 says = "SCAN SHIFT FAIL"
-needs = ["build/pnr/final/sibia_nr.v", "build/pnr/stitch/chains.txt"]
+needs = ["build/pnr/final/sibia_nr.v", "build/pnr/order/chains.txt"]
 release = true
 
 [[fault]]

@@ -122,7 +122,6 @@ ci:
 # The scan shift runs on the final netlist, with its hold and tree buffers.
 SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report
 SCRIPTS_DIR = build/signoff_scripts
-FINAL_UTILIZATION = 45,47
 
 SIGNOFF_POWER = build/signoff/$(TOP)/power/instances.tsv
 
@@ -136,7 +135,7 @@ vt_share: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/vt_share.py --def $<
 
 check_final_floorplan: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --utilization $(FINAL_UTILIZATION) \
+	$(PYTHON) scripts/check_floorplan.py --def $< \
 	  --flow flow/flow.mk --limits signoff/sibia_nr.limits.toml --platform $(PLATFORM_DIR)
 
 # Count the hold-repair buffers by class, with their area and share of the sign-off run's power

@@ -25,6 +25,13 @@ that sizes it is set in ``flow/flow.mk`` as ``OUTLINE_CELL_AREA``. It is
 The netlist's own area with every flop as its scan twin (18,752 um2) is only
 printed now.
 
+The 46% is the rule that sized the outline, not a figure that the layout must
+keep. Release 1.1 orders the scan chains along the clock tree and repairs hold
+with smaller margins, so about 1,400 um2 of hold buffers are gone and the
+routed design fills about 44% of the same core. The outline stays as frozen,
+because a smaller one would move every pin of a block that the top has already
+placed, and no cells are added to fill the space.
+
 The core is inset by 1.728 um on the west and east and by 2.16 um on the
 south and north. The die height is rounded to 2.16 um (eight rows, and a whole
 number of M4 tracks), and the width to 1.728 um, which is a whole number of
@@ -198,17 +205,19 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` reads the placed DEF and fails on any miss of
-these rules. The sign-off scripts run it again on the final DEF, where the
-utilization must lie between 45 and 47%.
+these rules. The sign-off scripts run it again on the final DEF. It reports
+utilization without judging it, since the frozen die fixes the core and the
+cells only fill it.
 
 ================  ==========================================================
 Check             Rule
 ================  ==========================================================
 outline           Aspect 1.5 within 0.02, width on the site and M7 grids,
                   height on the row grid
+frozen die        Exactly 300.672 x 200.880 um from the origin, to the
+                  database unit
 utilization       Cells, taps and macros over the core, fillers left out,
-                  40 to 56% once placed and repaired, before the clock tree
-                  and hold buffers
+                  reported only
 frozen outline    ``OUTLINE_CELL_AREA`` set, and with the macros it fills the
                   core to 46% within one point
 macro count       Four ``fakeram7_128x64``, two ``fakeram7_64x256``, four

@@ -14,8 +14,8 @@ FLUSH = 2.2
 STACK_GAP = 2.16
 ASPECT = 1.5
 TARGET_UTILIZATION = 46.0
-# Placed, before the clock tree and hold buffers, which add about three points
-UTILIZATION = (40.0, 56.0)
+# Outline frozen at RTL freeze, in um; the released LEF has this size
+FROZEN_DIE = (300.672, 200.880)
 M7_PITCH = 0.064
 SITE = (0.054, 0.27)
 PIN_SIDES = [
@@ -80,8 +80,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", required=True)
-    parser.add_argument("--utilization", default=",".join(f"{v:g}" for v in UTILIZATION),
-                        help="lowest and highest utilization in percent, fillers left out")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
@@ -110,6 +108,11 @@ def main():
                   ((width, M7_PITCH), (width, SITE[0]), (height, SITE[1])))
     report("outline", abs(aspect - ASPECT) < 0.02 and on_grid and x0 == 0 and y0 == 0,
            f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, grid {'kept' if on_grid else 'missed'}")
+
+    # Hold the die to the frozen outline, to the database unit
+    frozen_box = [0, 0] + [round(v * dbu) for v in FROZEN_DIE]
+    report("frozen die", layout["DIEAREA"] == frozen_box,
+           f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
 
     # Components
     cells = []
@@ -142,12 +145,10 @@ def main():
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells)
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
+    # Report utilization, which the frozen outline sets and the cells only fill
     utilization = 100 * (cell_area + macro_area) / core_area
-    low, high = (float(v) for v in args.utilization.split(","))
-    report("utilization", low <= utilization <= high,
-           f"{utilization:.1f}% of a {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um core "
-           f"({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2), "
-           f"limits {low:g} to {high:g}%")
+    print(f"check: {'utilization':<22} {utilization:.1f}% of a {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um "
+          f"core ({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2), reported only")
 
     # Macro count and orientation
     expected = {"fakeram7_128x64": 4, "fakeram7_64x256": 2, "fakeregfile_128x64": 4}

@@ -146,6 +146,14 @@ needs = ["build/pnr/final.def"]
 release = true
 
 [[fault]]
+name = "die_grid_step"
+build = "bash tests/faults/die_grid_step.sh build/pnr/final.def"
+command = "make -o build/pnr/final.def check_final_floorplan"
+says = "frozen die             FAIL"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
 name = "slvt_share"
 build = "bash tests/faults/slvt_share.sh build/pnr/final.def"
 command = "make -o build/pnr/final.def vt_share"

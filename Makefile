@@ -120,7 +120,7 @@ ci:
 
 # Project checks beside the sign-off command
 # The scan shift runs on the final netlist, with its hold and tree buffers.
-SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report
+SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report port_hold
 SCRIPTS_DIR = build/signoff_scripts
 
 SIGNOFF_POWER = build/signoff/$(TOP)/power/instances.tsv

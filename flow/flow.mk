@@ -67,7 +67,7 @@ layout_picture: $(PNR_DIR)/place/sibia_nr.odb
 
 # Clock tree, routing and the final design
 # Only one of these runs at a time, so each takes eight threads.
-.PHONY: cts order hold route final check_m7_tracks clock_report views handoff layout_picture_routed
+.PHONY: cts order hold route final check_m7_tracks clock_report port_hold views handoff layout_picture_routed
 
 ROUTE_THREADS = 8
 FINAL_DIR = $(PNR_DIR)/final
@@ -199,6 +199,22 @@ clock_report: flow/corner.tcl scripts/clock_report.tcl $(FINAL_DIR)/sibia_nr.odb
 	    2>&1 | tee $(FINAL_DIR)/clock_report_$$corner.log || exit 1; \
 	done
 	cat $(FINAL_DIR)/clock_ss.rpt $(FINAL_DIR)/clock_ff.rpt > runs/clock_report.txt
+
+# Hold from every input port at FF, first with the specified port driver, then
+# with an ideal edge, one session each. The second session judges both.
+PORT_HOLD_ODB ?= $(FINAL_DIR)/sibia_nr.odb
+PORT_HOLD_SPEF ?= $(FINAL_DIR)/sibia_nr.spef
+PORT_HOLD_SDC ?= $(SDC_FUNC)
+PORT_HOLD_DIR ?= $(FINAL_DIR)
+PORT_HOLD_SUMMARY ?= runs/port_hold.txt
+
+port_hold: flow/corner.tcl scripts/port_hold.tcl $(PORT_HOLD_ODB) $(PORT_HOLD_SPEF) $(PORT_HOLD_SDC)
+	mkdir -p $(PORT_HOLD_DIR)
+	for driver in specified ideal; do \
+	  PORT_HOLD_DRIVER=$$driver PORT_HOLD_ODB=$(PORT_HOLD_ODB) PORT_HOLD_SPEF=$(PORT_HOLD_SPEF) \
+	    PORT_HOLD_SDC=$(PORT_HOLD_SDC) PORT_HOLD_DIR=$(PORT_HOLD_DIR) PORT_HOLD_SUMMARY=$(PORT_HOLD_SUMMARY) \
+	    $(PNR) scripts/port_hold.tcl 2>&1 | tee $(PORT_HOLD_DIR)/port_hold_$$driver.log || exit 1; \
+	done
 
 # Hand-off views: LEF, netlist and SDC in one session, then Liberty one corner per session
 # The Liberty models' constraints leave out the port drivers, which the top brings itself.

@@ -182,3 +182,11 @@ command = "make -o build/pnr/final/sibia_nr.odb -o build/pnr/final/sibia_nr.spef
 says = "clock_report] Error"
 needs = ["build/pnr/final/sibia_nr.odb", "build/pnr/final/sibia_nr.spef"]
 release = true
+
+[[fault]]
+name = "scan_in_early"
+build = "python3 tests/faults/scan_in_early.py constraints/func.sdc build/port_hold_scan_in.sdc"
+command = "make -o build/pnr/final/sibia_nr.odb -o build/pnr/final/sibia_nr.spef port_hold PORT_HOLD_SDC=build/port_hold_scan_in.sdc"
+says = "with the specified driver"
+needs = ["build/pnr/final/sibia_nr.odb", "build/pnr/final/sibia_nr.spef"]
+release = true

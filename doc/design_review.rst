@@ -6,7 +6,9 @@ requirements and the plan. Each finding below gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are named by their plusargs (``test=NAME``), and
 cases by their folder under ``tests/cases/``. A second reading of the plan
-added findings 14 to 18.
+added findings 14 to 18. The plan for release 1.1, which reorders the scan
+chains along the clock tree and lowers the hold repair margins in the same
+outline, was read the same way and added findings 19 to 21.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,32 @@ added findings 14 to 18.
      - The request synchronizer flops have no reset and follow the request
        during the core reset.
      - ``test=core_reset``
+   * - 19
+     - Setting the outline again at 46% of the smaller cell area gives a die
+       of about 293.76 by 196.83 um. The east edge with all 68 ``m_axis``
+       pins moves 6.9 um west and the north edge 4.1 um south, so the top's
+       wires to the release 1.0 pins end on nothing.
+     - Serious
+     - Release 1.1 keeps the outline frozen at RTL freeze with its pins,
+       supply pins and M7 reservation, so the LEF does not change.
+       Utilization falls to about 44% and is reported as measured.
+     - The sign-off rebuilt check on ``views/sibia_nr.lef``, and the
+       floorplan check's frozen-die item on the placed and final designs
+   * - 20
+     - Stitching the chains only after the clock tree leaves the placed
+       netlist that CI checks without chains or a chain map.
+     - Serious
+     - The chains are still stitched by location after placement. A stage
+       after the tree reorders them and writes a new chain map, which the
+       whole run's checks read.
+     - CI's floorplan and scan check and equivalence on the placed design;
+       the scan shift simulation and the sign-off equivalence on the final
+       netlist
+   * - 21
+     - The hold buffers' 1,644.5 um2 was given as 6.1% of the design, which
+       is its share of the 27,111 um2 of cells and macros, but it is 7.7%
+       of the 21,431 um2 of standard cells.
+     - Minor
+     - The share is stated against the standard cells, with both bases
+       named.
+     - The hold-buffer count of the release 1.1 run

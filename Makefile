@@ -143,6 +143,52 @@ hold_buffers: $(FINAL_DIR)/sibia_nr.v
 	$(PYTHON) scripts/hold_buffers.py --netlist $< --power $(SIGNOFF_POWER) --platform $(PLATFORM_DIR) \
 	  --out runs/hold_buffers.txt
 
+# Trace the hold buffers to their causes on the stage databases in HOLD_CAUSE_DIR.
+# Each timed session reads one corner; the FF and SS sessions run side by side.
+# The tree stage's design ahead of hold repair and after it, and the chain map
+# that it holds, are the order and hold stages' here; release 1.0 kept them as
+# cts/sibia_nr_prehold.odb, cts/sibia_nr.odb and stitch/chains.txt.
+HOLD_CAUSE_DIR ?= $(PNR_DIR)
+HOLD_CAUSE_OUT ?= build/hold_cause
+HOLD_CAUSE_THREADS = 4
+HOLD_CAUSE_TREE = order/sibia_nr.odb
+HOLD_CAUSE_TREE_HELD = hold/sibia_nr.odb
+HOLD_CAUSE_CHAINS = order/chains.txt
+HOLD_CAUSE_INPUTS = $(HOLD_CAUSE_TREE) $(HOLD_CAUSE_TREE_HELD) route/sibia_nr_prehold.odb route/sibia_nr.odb \
+	final/sibia_nr.odb final/sibia_nr.spef $(HOLD_CAUSE_CHAINS)
+
+# Run one session: $(1) the output name, $(2) the database, $(3) the corner, $(4) the wires
+define hold_cause_session
+echo "hold_cause: $(1) at $(3)"; \
+HOLD_CAUSE_ODB=$(HOLD_CAUSE_DIR)/$(2) HOLD_CAUSE_CORNER=$(3) HOLD_CAUSE_WIRES=$(4) \
+  HOLD_CAUSE_CHAINS=$(HOLD_CAUSE_DIR)/$(HOLD_CAUSE_CHAINS) HOLD_CAUSE_SPEF=$(HOLD_CAUSE_DIR)/final/sibia_nr.spef \
+  HOLD_CAUSE_PREFIX=$(HOLD_CAUSE_OUT)/$(1)_$(3) THREADS=$(HOLD_CAUSE_THREADS) \
+  $(PNR) scripts/hold_cause.tcl > $(HOLD_CAUSE_OUT)/$(1)_$(3).log 2>&1 || \
+  { tail -n 5 $(HOLD_CAUSE_OUT)/$(1)_$(3).log; echo "hold_cause: $(1) at $(3) failed"; exit 1; }
+endef
+
+.PHONY: hold_cause
+hold_cause:
+	@for file in $(HOLD_CAUSE_INPUTS); do \
+	  test -s $(HOLD_CAUSE_DIR)/$$file || { echo "hold_cause: no $(HOLD_CAUSE_DIR)/$$file"; exit 1; }; \
+	done
+	mkdir -p $(HOLD_CAUSE_OUT)
+	rm -f $(HOLD_CAUSE_OUT)/*.tsv $(HOLD_CAUSE_OUT)/*.log $(HOLD_CAUSE_OUT)/*.rpt $(HOLD_CAUSE_OUT)/hold_cause.txt
+	@( $(call hold_cause_session,final,final/sibia_nr.odb,ff,spef); \
+	  $(call hold_cause_session,cts_prehold,$(HOLD_CAUSE_TREE),ff,placement); \
+	  $(call hold_cause_session,route_prehold,route/sibia_nr_prehold.odb,ff,global_route); \
+	  $(call hold_cause_session,cts,$(HOLD_CAUSE_TREE_HELD),none,none) ) & first=$$!; \
+	( $(call hold_cause_session,final,final/sibia_nr.odb,ss,spef); \
+	  $(call hold_cause_session,cts_prehold,$(HOLD_CAUSE_TREE),ss,placement); \
+	  $(call hold_cause_session,route_prehold,route/sibia_nr_prehold.odb,ss,global_route); \
+	  $(call hold_cause_session,route,route/sibia_nr.odb,none,none) ) & second=$$!; \
+	status=0; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	exit $$status
+	@grep -h '^hold cause: ' $(HOLD_CAUSE_OUT)/*.log
+	$(PYTHON) scripts/hold_cause.py --folder $(HOLD_CAUSE_OUT) --sdc $(SDC_FUNC) --out $(HOLD_CAUSE_OUT)/hold_cause.txt
+
 # Run every project check, log each, and fail at the end if any failed
 signoff_scripts:
 	@mkdir -p $(SCRIPTS_DIR)

@@ -181,6 +181,16 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 21,252 (46.4% util.)
 
+   * - `hold-cause-01`_
+     - 2026-12-21
+     - hold-buffer causes on the rebuilt release 1.0 stages
+     - n/a
+     - n/a
+     - +3.1
+     - n/a
+     - n/a
+     - n/a
+
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
 .. _place-02: place-01.rst
@@ -199,3 +209,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _views-01: views-01.rst
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
+.. _hold-cause-01: hold-cause-01.rst

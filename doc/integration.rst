@@ -10,12 +10,16 @@ the scan ports are on the north edge. What the block does at its ports and
 registers is specified in *Sibia-NR interface*. These notes give what you need
 to place, connect, time and power each instance.
 
-This is release 1.0 of the block, commit caba67c. It was signed off in run
-release-1.0, a whole sign-off run with the release bars from a clean
-checkout that ended in ``SIGNOFF PASS``. Its routed design is the one first
-made in run route-04, rebuilt unchanged, and the earlier whole run signoff-03
-gave the same figures. Every figure below is from release-1.0 unless another
-run is named.
+These notes describe release 1.1 of the block, the design that main builds.
+It passed a whole sign-off run on the working build (run signoff-04, ``SIGNOFF
+PASS``), and its release run from a clean checkout, with the release bars, is
+still to come. Release 1.0 (commit caba67c, run release-1.0) is the released
+version, and 1.1 replaces it in place. The RTL, the constraints, the outline, the pins, the
+supply pins and the M7 reservation are those of 1.0, and the LEF is the same
+file. Only the layout after the clock tree changed: the scan chains now
+follow the clock tree, and hold is repaired with smaller margins, which took
+out 16,385 of the 20,682 hold buffers (runs hold-cause-01 and order-01).
+Every figure below is from signoff-04 unless another run is named.
 
 Hand-off views
 --------------
@@ -55,8 +59,9 @@ Hand-off views
      - The same at FF (0.77 V, 0 C).
    * - Netlist
      - ``sibia_nr.v``
-     - The netlist of the final database: scan flops, the stitched chains and
-       their lockup latch, the clock tree and the hold buffers.
+     - The netlist of the final database: scan flops, the chains in the order
+       of the clock tree and their lockup latch, the clock tree and the hold
+       buffers.
    * - SPEF
      - ``sibia_nr.spef``
      - OpenROAD's extraction of the routed DEF, with the kit's via
@@ -84,9 +89,10 @@ and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
 repairs and reroutes only the nets it touches when a corner misses, passes the
 routed design on unchanged when neither does, and stops the build on any miss
 left after repair. The final design and every view come from that stage, and
-the SPEF is the one it extracted and judged. On the routed design of
-release-1.0 it found no miss (setup at SS +36.04 ps, hold at FF +3.11 ps), so
-it passes that design on unchanged (run eco-01).
+the SPEF is the one it extracted and judged. It judges hold from an ideal
+edge at the data pins, as the flow repairs it. On the routed design of
+signoff-04 it found no miss (setup at SS +51.75 ps, hold at FF +5.31 ps), so
+it passed that design on unchanged (runs eco-01 and order-01).
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
@@ -117,7 +123,7 @@ Core       297.216      196.560      58,421        1.728 west and east, 2.16 sou
 =========  ===========  ===========  ============  ===============================
 
 The signal pins, counted by edge and layer in the PINS section of the routed
-DEF of release-1.0, are:
+DEF of signoff-04 (the same as in release 1.0), are:
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +184,8 @@ Keep-out
 
 The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
 the reserved M7 tracks. The table below is derived from the LEF, from the
-floorplan script and from the special nets of the routed DEF of release-1.0. It
+floorplan script and from the special nets of the routed DEF of release-1.0,
+unchanged in signoff-04. It
 gives what the block has at and over its edges and what you must leave there.
 
 .. list-table::
@@ -241,48 +248,48 @@ Insertion delay from the pin to the registers, at the rising edge:
 
    * - Clock
      - Corner
-     - Port registers, mean (ps), clock report of release-1.0
-     - All registers, least to largest (ps), clock report of release-1.0
+     - Port registers, mean (ps), clock report of signoff-04
+     - All registers, least to largest (ps), clock report of signoff-04
      - Liberty model, min clock tree path (ps)
      - Liberty model, max clock tree path (ps)
    * - ``clk``
      - SS
-     - 267.7
-     - 255.3 to 285.8
-     - 241.1
-     - 288.8
+     - 267.9
+     - 255.5 to 287.3
+     - 241.0
+     - 290.4
    * - ``clk``
      - FF
-     - 169.2
-     - 159.0 to 177.2
-     - 152.7
-     - 182.6
+     - 169.4
+     - 159.0 to 177.4
+     - 152.4
+     - 182.1
    * - ``pclk``
      - SS
      - 62.9
-     - 59.9 to 63.7
-     - 50.6
-     - 58.6
+     - 60.1 to 64.0
+     - 51.9
+     - 59.0
    * - ``pclk``
      - FF
-     - 37.1
-     - 36.3 to 37.9
-     - 31.8
-     - 36.3
+     - 37.2
+     - 36.2 to 38.1
+     - 33.1
+     - 36.7
 
 The clock report takes each latency midway between early and late, with the
 derates. The ``clk`` pin loads your tree with
 2.46 fF (2.91 fF in the FF model) and ``pclk`` with
-2.71 fF (3.17 fF in the FF model).
+2.66 fF (3.12 fF in the FF model).
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. Balance the top's registers that face a port
 against that arrival: your clock must reach them one insertion delay after it
 reaches the block's pin, at SS and at FF alike. A clock tree builder at the
 top can take the clock-tree-path arcs of the Liberty models as the pin's own
-latency. Inside the block, the port registers of ``clk`` lie within 9.4 ps of
-the registers' mean at SS and 5.6 ps at FF, and release-1.0 measured 30.5 ps of
-clock skew and 13.8 ps at the port registers.
+latency. Inside the block, the port registers of ``clk`` lie within 9.6 ps of
+the registers' mean at SS and 5.8 ps at FF, and signoff-04 measured 31.9 ps of
+clock skew and 9.8 ps at the port registers.
 
 The two blocks share no path, so each one is balanced only against the top
 logic that it talks to. ``clk`` and ``pclk`` need no balancing against each
@@ -414,8 +421,13 @@ of every clock gate.
 Scan
 ----
 
-The 28,970 flops are scan flops in eight chains, stitched by location and
-balanced to within one flop (run scan-01):
+The 28,970 flops are scan flops in eight chains balanced to within one flop.
+The chains are stitched by location after placement (run scan-01) and linked
+again once the clock tree is built, in the order of the tree's leaves, so
+that 27,875 of the 28,963 links join two flops on the same clock leaf (run
+order-01). Each chain but chain 7 starts on a leaf whose clock arrival is
+near the mean. The chain map of the final netlist is
+``build/pnr/order/chains.txt``:
 
 ======  ===============  ================  ==============================  ===========
 Chain   In               Out               Length and clock                Output
@@ -430,7 +442,7 @@ Chain   In               Out               Length and clock                Outpu
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in release-1.0
+3,622 shift cycles. The shift simulation of the final netlist in signoff-04
 moved 29,494 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
@@ -453,8 +465,8 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In release-1.0 shift mode had +146.9 ps of setup
-slack at SS and +2.9 ps of hold slack at FF.
+are those of functional mode. In signoff-04 shift mode had +201.2 ps of setup
+slack at SS and +5.3 ps of hold slack at FF.
 
 Power
 -----
@@ -470,7 +482,7 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of release-1.0 ran the testbench's sustained workload on the
+The power check of signoff-04 ran the testbench's sustained workload on the
 final netlist with extracted wires at the 909 ps period, with the kit's
 typical libraries at 0.7 V and 25 C. The static drop was analysed at that
 power with ideal supplies on the M9 pins (VDD over its 27, VSS over its 28),
@@ -480,17 +492,17 @@ were not supplies in that analysis, and no drop was analysed at SS or FF.
 =================================  ============================  =================
 Figure                             Value                         Run
 =================================  ============================  =================
-Power at the workload              118.6 mW at 0.7 V             release-1.0
-Of it in the memories              67.1 mW                       release-1.0
-Mean supply current                169 mA (118.6 mW at 0.7 V)    from release-1.0
-Static drop, VDD                   1.54% (10.8 mV)               release-1.0
-Static drop, VSS                   1.00% (7.0 mV)                release-1.0
+Power at the workload              118.7 mW at 0.7 V             signoff-04
+Of it in the memories              67.1 mW                       signoff-04
+Mean supply current                170 mA (118.7 mW at 0.7 V)    from signoff-04
+Static drop, VDD                   1.54% (10.8 mV)               signoff-04
+Static drop, VSS                   0.98% (6.8 mV)                signoff-04
 =================================  ============================  =================
 
-The drop at the top adds to the block's. The block uses 1.54% on VDD and 1.00%
+The drop at the top adds to the block's. The block uses 1.54% on VDD and 0.98%
 on VSS. If the top holds the drop from its supply to the block's cells to the
 same 2% per rail (14.0 mV at 0.7 V), its own grid may drop at most 0.46%
-(3.2 mV) on VDD and 1.00% (7.0 mV) on VSS at the M9 pins of each instance. The power, the current and the drop rest on the memories'
+(3.2 mV) on VDD and 1.02% (7.2 mV) on VSS at the M9 pins of each instance. The power, the current and the drop rest on the memories'
 stated power and are estimates.
 
 M7 reservation
@@ -523,18 +535,18 @@ edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
 its open tracks fall on the tracks of your buses.
 
 The track report states the reservation and what the block has on M7. That
-of the design of release-1.0 reads::
+of the design of signoff-04 reads::
 
     M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
     Reserved: every 3rd track from the west edge, 1566 tracks at x = 0.144 + 0.192 n um
     Routing blockages on reserved tracks: 1566 of 1566
-    M7 clock patches: 3, 0.096 um long
-    M7 clock vias: 5659, 305.586 um long
-    M7 clock wires: 3548, 16485.440 um long
-    M7 signal patches: 17, 0.544 um long
-    M7 signal vias: 8613, 465.102 um long
-    M7 signal wires: 4975, 32664.928 um long
+    M7 clock patches: 2, 0.064 um long
+    M7 clock vias: 5669, 306.126 um long
+    M7 clock wires: 3571, 16604.896 um long
+    M7 signal patches: 18, 0.588 um long
+    M7 signal vias: 7902, 426.708 um long
+    M7 signal wires: 4438, 31488.000 um long
     M7 supply vias: 57450, 3102.300 um long
     M7 supply wires: 9575, 2049.050 um long
     Shapes on reserved tracks: none
@@ -550,7 +562,7 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of release-1.0 passed. These points passed with little margin, or
+Every check of signoff-04 passed. These points passed with little margin, or
 were checked only in part:
 
 .. list-table::
@@ -561,24 +573,22 @@ were checked only in part:
      - Figure
      - What it means at the top
    * - Hold at FF
-     - +2.9 ps worst (release-1.0), from ``scan_in[0]`` through one hold
-       buffer into SI of chain 0's first flop (``retired_address[4]`` of
-       aggregation lane 0, run eco-01). Shift mode reads the same +2.9 ps.
-     - The budget allows ``scan_in[0]`` to change from the moment the clock
-       reaches the port registers. Keep your own hold margin on the scan
-       inputs, where a delay cell outside the block costs little. The
-       margin assumes the specified ``BUFx2_ASAP7_75t_L`` driver: timed with
-       an ideal edge at the pin, the same path reads -1.6 ps at FF, while
-       every other hold path of the block keeps +7.8 ps or more
-       (release-1.0).
+     - +5.3 ps worst (signoff-04), on a scan link inside the inverse
+       transform (``word[95]`` to ``word[198]``), in both modes. Every input
+       port keeps +7.6 ps or more with the specified ``BUFx2_ASAP7_75t_L``
+       driver and +6.7 ps or more with an ideal edge at the pin
+       (``runs/port_hold.txt``; release 1.0 read -1.6 ps at ``scan_in[0]``
+       with an ideal edge).
+     - No pin needs hold delay from the top, whatever drives it. The budgets
+       allow each input to change from the moment the clock reaches the port
+       registers.
    * - Flat timing
      - Flat timing at a top can read hold inside a block a few ps worse than
-       the block's own run. On this endpoint two sessions differed by 2.7 ps
-       (run eco-01): 2.0 ps from the parasitics, 0.5 ps from loading both
-       corners in one session and 0.2 ps between timers.
+       the block's own run. On one endpoint of release 1.0 two sessions
+       differed by 2.7 ps (run eco-01): 2.0 ps from the parasitics, 0.5 ps
+       from loading both corners in one session and 0.2 ps between timers.
      - Time the block flat with its SPEF at FF, and check hold inside it
-       again, before you rely on the 2.9 ps. Between registers inside the
-       block, the worst hold at FF in release-1.0 is +7.9 ps.
+       again, before you rely on the 5.3 ps.
    * - Memories
      - Typical-only timing views, derated 10%, and stated power
      - The memory paths, the power, the current and the drop are estimates.
@@ -590,7 +600,7 @@ were checked only in part:
        empty in the GDS, are unchecked.
    * - Equivalence
      - The project's equivalence job treats unknowns of the RTL as
-       don't-care. The sign-off's own check proved all but 8 of 88,422
+       don't-care. The sign-off's own check proved all but 6 of 88,422
        compare points (bits of ``add_product_even`` and ``add_product_odd``
        in aggregation lane 0 and others) and held those over 64 random runs
        of 20,000 cycles, with ``scan_en`` at 0 and the scan outputs left out.
@@ -608,8 +618,9 @@ were checked only in part:
    * - Views
      - The Liberty models give the clock insertion only as clock tree paths
        on the clock pins, and one range for all of a clock's registers. Read
-       back in a top, the FF model left +1.3 ps of hold on ``scan_in[0]``
-       (run views-01).
+       back in a top, the FF model left +7.2 ps of hold at the ports and the
+       SS model +59.9 ps of setup (``make read_views`` on signoff-04's
+       build).
      - Propagate your clocks into the block, and check the models against
        flat timing of the netlist and SPEF at both corners before you close
        the top on them.

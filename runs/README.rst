@@ -191,6 +191,43 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
 
+   * - `order-01`_ (a)
+     - 2026-12-21
+     - final design, chains along the tree, hold to 2 ps (repair stage judge)
+     - +26.4
+     - 0
+     - +2.9
+     - 0
+     - 0 (router)
+     - 20,035 with taps (44.0% util.)
+   * - `order-01`_ (b)
+     - 2026-12-21
+     - final design, leaf serpentine by spread, setup to 20 ps on global routes
+     - +36.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (router)
+     - 20,212 with taps (44.3% util.)
+   * - `order-01`_ (c)
+     - 2026-12-21
+     - final design, order stage repairs setup
+     - +51.8
+     - 0
+     - +5.3
+     - 0
+     - 0 (router)
+     - 20,179 with taps (44.3% util.)
+   * - `signoff-04`_
+     - 2026-12-21
+     - whole sign-off of order-01c with --record, working build, SIGNOFF PASS
+     - +51.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 20,000 (44.3% util.)
+
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
 .. _place-02: place-01.rst
@@ -210,3 +247,5 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _signoff-03: signoff-03.rst
 .. _release-1.0: release-1.0.rst
 .. _hold-cause-01: hold-cause-01.rst
+.. _order-01: order-01.rst
+.. _signoff-04: signoff-04.rst

@@ -88,3 +88,33 @@ stage repair setup after its new wires (+19.9 ps), and ended at +51.8 ps.
 run, with the hold buffers by class. The 93 of 01b come from the buffer
 count script run once with a placeholder power table, so only its counts
 were read.
+
+Causes in 01c
+-------------
+
+``make hold_cause`` on 01c's stage databases (the order stage's design as the
+tree ahead of hold repair, and the order stage's chain map) gave, at FF:
+
+====================  =======  ===========  ===========  ===========  ==========
+Class                 Buffers  Before hold  Hold stage   Route setup  Route hold
+                               repair                    repair       repair
+====================  =======  ===========  ===========  ===========  ==========
+Ports                 148      0            145          0            3
+Scan links            113      0            23           2            88
+Memory inputs         740      94           598          3            45
+Register to register  3,296    130          2,520        1            645
+Total                 4,297    224          3,286        6            781
+====================  =======  ===========  ===========  ===========  ==========
+
+No same-leaf scan link carries a buffer. Of the 1,086 links that change leaf,
+111 are buffered (112 buffers), and their clock skew below the shared tree
+node is 10.8 ps on average at FF, against 4.8 ps for the 975 that need none.
+The routing stage buffered 89 scan links whose slack on a new global route
+ahead of its repair was 2 to 15 ps at FF, above its 2 ps margin, so about
+90 of these buffers come from the repair's padding of ends that already
+meet the margin, as hold-cause-01 found in release 1.0. The memory-input and
+register-to-register buffers stay as in release 1.0: their launch and
+capture flops mostly lie on different leaves (22 of 2,339 register
+endpoints and none of the 272 memory endpoints share one). The table counts each buffer in the
+class of the tracing script, whose totals equal the buffer count's
+(``runs/hold_buffers.txt``).

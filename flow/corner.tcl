@@ -1,9 +1,14 @@
 # One corner's libraries
 
-# Read the cell and memory libraries of one corner alone, so that no delay of
-# another corner leaks into a model or a report
-proc read_corner_libraries {platform corner} {
+# The memory macros, each with a LEF and a typical-only Liberty view
+set ::macro_masters {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64}
+
+# Read the cell and memory libraries of one corner. With scene set to 1 they
+# are read into a defined corner of that name; without it they are read alone,
+# so that no delay of another corner leaks into a model or a report.
+proc read_corner_libraries {platform corner {scene 0}} {
   set tag [string toupper $corner]
+  set target [expr {$scene ? [list -corner $corner] : {}}]
   foreach vt {LVT RVT SLVT} {
     foreach file [list \
         asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
@@ -11,10 +16,11 @@ proc read_corner_libraries {platform corner} {
         asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
         asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
         asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-      read_liberty $platform/lib/NLDM/$file
+      read_liberty {*}$target $platform/lib/NLDM/$file
     }
   }
-  foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  # The memory views are typical only, so every corner reads the same file
+  foreach macro $::macro_masters {
+    read_liberty {*}$target $platform/lib/NLDM/$macro.lib
   }
 }

@@ -51,10 +51,7 @@ set block [ord::get_db_block]
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
-set ::clock_tree_built 1
-set constraints [hold_edge_constraints $::env(SDC_FUNC) $out_dir]
-read_sdc_strict $constraints
-file delete $constraints
+read_hold_edge_constraints $::env(SDC_FUNC) $out_dir
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }

@@ -16,10 +16,7 @@ source [file join [file dirname [info script]] hold_edge.tcl]
 read_db $::env(ECO_ODB)
 read_corner_libraries $platform $corner
 read_spef $spef
-set ::clock_tree_built 1
-set constraints [hold_edge_constraints $::env(SDC_FUNC) [file dirname $report]]
-read_sdc $constraints
-file delete $constraints
+read_hold_edge_constraints $::env(SDC_FUNC) [file dirname $report] read_sdc
 read_spef $spef
 puts "eco judge: $::env(ECO_ODB) at $tag with [file tail $spef]"
 

@@ -32,19 +32,19 @@ pdn: $(PNR_DIR)/pdn/sibia_nr.odb
 place: $(PNR_DIR)/place/sibia_nr.odb
 stitch: $(PNR_DIR)/stitch/sibia_nr.odb
 
-$(PNR_DIR)/floorplan/sibia_nr.odb: flow/floorplan.tcl flow/common.tcl $(NETLIST)
+$(PNR_DIR)/floorplan/sibia_nr.odb: flow/floorplan.tcl flow/common.tcl flow/corner.tcl $(NETLIST)
 	$(call run_stage,floorplan,floorplan)
 
-$(PNR_DIR)/scan/sibia_nr.odb: flow/scan_swap.tcl flow/common.tcl $(PNR_DIR)/floorplan/sibia_nr.odb
+$(PNR_DIR)/scan/sibia_nr.odb: flow/scan_swap.tcl flow/common.tcl flow/corner.tcl $(PNR_DIR)/floorplan/sibia_nr.odb
 	$(call run_stage,scan,scan_swap)
 
-$(PNR_DIR)/pdn/sibia_nr.odb: flow/pdn.tcl flow/common.tcl $(PNR_DIR)/scan/sibia_nr.odb
+$(PNR_DIR)/pdn/sibia_nr.odb: flow/pdn.tcl flow/common.tcl flow/corner.tcl $(PNR_DIR)/scan/sibia_nr.odb
 	$(call run_stage,pdn,pdn)
 
-$(PNR_DIR)/place/sibia_nr.odb: flow/place.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) $(PNR_DIR)/pdn/sibia_nr.odb
+$(PNR_DIR)/place/sibia_nr.odb: flow/place.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) $(PNR_DIR)/pdn/sibia_nr.odb
 	$(call run_stage,place,place)
 
-$(PNR_DIR)/stitch/sibia_nr.odb: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) $(PNR_DIR)/place/sibia_nr.odb
+$(PNR_DIR)/stitch/sibia_nr.odb: flow/scan_stitch.tcl flow/chain_map.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) $(PNR_DIR)/place/sibia_nr.odb
 	$(call run_stage,stitch,scan_stitch)
 
 # The stitch stage writes its netlist and chain map beside its database
@@ -81,13 +81,13 @@ route: $(PNR_DIR)/route/sibia_nr.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check_m7_tracks
 
 $(PNR_DIR)/cts/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/cts/sibia_nr.odb: flow/cts.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+$(PNR_DIR)/cts/sibia_nr.odb: flow/cts.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) \
   $(PNR_DIR)/stitch/sibia_nr.odb
 	$(call run_stage,cts,cts)
 
 # Scan order along the tree, ahead of hold repair
 $(PNR_DIR)/order/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/order/sibia_nr.odb: flow/scan_order.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+$(PNR_DIR)/order/sibia_nr.odb: flow/scan_order.tcl flow/chain_map.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) \
   $(PNR_DIR)/cts/sibia_nr.odb $(PNR_DIR)/stitch/chains.txt
 	$(call run_stage,order,scan_order)
 
@@ -95,12 +95,12 @@ $(PNR_DIR)/order/sibia_nr.odb: flow/scan_order.tcl flow/report.tcl flow/checks.t
 $(PNR_DIR)/order/sibia_nr.v $(PNR_DIR)/order/chains.txt: $(PNR_DIR)/order/sibia_nr.odb ;
 
 $(PNR_DIR)/hold/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/hold/sibia_nr.odb: flow/hold.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl \
+$(PNR_DIR)/hold/sibia_nr.odb: flow/hold.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl \
   $(SDC_FUNC) $(PNR_DIR)/order/sibia_nr.odb
 	$(call run_stage,hold,hold)
 
 $(PNR_DIR)/route/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl \
+$(PNR_DIR)/route/sibia_nr.odb: flow/route.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl \
   $(SDC_FUNC) $(PNR_DIR)/hold/sibia_nr.odb
 	$(call run_stage,route,route)
 
@@ -147,7 +147,7 @@ $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/hol
 # older than the judgement's: the stage's outputs are dated after the stage,
 # to the nanosecond, so that the next make finds them up to date.
 $(ECO_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+$(ECO_DIR)/sibia_nr.odb: flow/eco.tcl flow/hold_edge.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) \
   $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv
 	$(call run_stage,eco,eco)
 	touch $(ECO_DIR)/sibia_nr.odb $(ECO_DIR)/sibia_nr.def $(ECO_DIR)/sibia_nr.v $(ECO_DIR)/changes.txt
@@ -172,7 +172,7 @@ $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv &: flow/eco_judge.tcl flow
 	  $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv
 
 $(FINAL_DIR)/sibia_nr.odb: THREADS = $(ROUTE_THREADS)
-$(FINAL_DIR)/sibia_nr.odb: flow/final.tcl flow/report.tcl flow/checks.tcl flow/common.tcl $(SDC_FUNC) \
+$(FINAL_DIR)/sibia_nr.odb: flow/final.tcl flow/report.tcl flow/checks.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) \
   $(ECO_DIR)/sibia_nr.odb $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv
 	$(call run_stage,final,final)
 
@@ -222,7 +222,7 @@ $(VIEWS_DIR)/sibia_nr_views.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/sibia_nr.lef: flow/views.tcl flow/common.tcl $(SDC_FUNC) $(FINAL_DIR)/sibia_nr.odb
+$(VIEWS_DIR)/sibia_nr.lef: flow/views.tcl flow/common.tcl flow/corner.tcl $(SDC_FUNC) $(FINAL_DIR)/sibia_nr.odb
 	$(call run_stage,views,views)
 
 $(VIEWS_DIR)/sibia_nr_ss.lib $(VIEWS_DIR)/sibia_nr_ff.lib: $(VIEWS_DIR)/sibia_nr_%.lib: flow/liberty.tcl flow/corner.tcl \

@@ -10,10 +10,7 @@ set out_dir $::env(BUILD_DIR)/hold
 file mkdir $out_dir
 
 # Read the constraints behind the tree, with an ideal edge at the data pins for hold
-set ::clock_tree_built 1
-set constraints [hold_edge_constraints $::env(SDC_FUNC) $out_dir]
-read_sdc_strict $constraints
-file delete $constraints
+read_hold_edge_constraints $::env(SDC_FUNC) $out_dir
 estimate_parasitics -placement
 report_stage "hold: before"
 

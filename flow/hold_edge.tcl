@@ -22,3 +22,13 @@ proc hold_edge_constraints {file dir} {
   close $channel
   return $copy
 }
+
+# Read the functional constraints behind the built tree with the hold edge
+# above, through reader (read_sdc_strict where the stage sources checks.tcl),
+# and delete the copy
+proc read_hold_edge_constraints {file dir {reader read_sdc_strict}} {
+  set ::clock_tree_built 1
+  set constraints [hold_edge_constraints $file $dir]
+  $reader $constraints
+  file delete $constraints
+}

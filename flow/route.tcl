@@ -10,10 +10,7 @@ set out_dir $::env(BUILD_DIR)/route
 file mkdir $out_dir
 
 # Read the constraints behind the built tree, with an ideal edge at the data pins for hold
-set ::clock_tree_built 1
-set constraints [hold_edge_constraints $::env(SDC_FUNC) $out_dir]
-read_sdc_strict $constraints
-file delete $constraints
+read_hold_edge_constraints $::env(SDC_FUNC) $out_dir
 
 # Route signals and clocks on M2 to M7, keeping a quarter of each layer for the detailed router
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

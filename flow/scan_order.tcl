@@ -4,6 +4,7 @@ read_db $::env(BUILD_DIR)/cts/sibia_nr.odb
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] chain_map.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -388,22 +389,13 @@ $lockup setLocation {*}[$last_pclk getLocation]
 $lockup setPlacementStatus PLACED
 
 # Check the order: every scan flop once, lengths within one flop, no flop on itself
-set seen [dict create]
-set chain_lengths {}
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lsearch -all -inline -not -exact $order($chain) $lockup]
-  foreach inst $flops {
-    dict incr seen $inst
-  }
-  lappend chain_lengths [llength $flops]
+  lappend chains $flops
   puts "order: chain $chain has [llength $flops] flops, [llength [lsearch -all -not -exact $before($chain) $lockup]] before"
 }
-if {[dict size $seen] != $flop_count || [llength [lsearch -all -not [dict values $seen] 1]] > 0} {
-  error "order: the chains do not hold every scan flop exactly once"
-}
-if {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
-  error "order: chain lengths differ by more than one flop"
-}
+check_chain_balance order $chains $flop_count
 foreach inst [dict values $flop_by_name] {
   if {$inst ne $lockup && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
     error "order: [$inst getName] loops SI to its own output"
@@ -428,24 +420,20 @@ check_macros
 check_supplies
 
 # Write the chain map
-set map [open $out_dir/chains.txt w]
-puts $map "# Scan chains of sibia_nr, written by flow/scan_order.tcl"
-puts $map "# chain INDEX LENGTH SCAN_IN SCAN_OUT, then INDEX POSITION KIND CLOCK INSTANCE from scan_in on,"
-puts $map "# with instances named as in the netlist"
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  puts $map "chain $chain [lindex $chain_lengths $chain] scan_in\[$chain\] scan_out\[$chain\]"
-  set position 0
+  set entries {}
   foreach inst $order($chain) {
     if {$inst eq $lockup} {
-      puts $map "$chain $position lockup pclk scan_lockup"
+      lappend entries {lockup pclk scan_lockup}
     } else {
       set clock [expr {[lsearch -exact $order_of(pclk) $inst] >= 0 ? "pclk" : "clk"}]
-      puts $map "$chain $position flop $clock [string map {\\ {}} [$inst getName]]"
+      lappend entries [list flop $clock [$inst getName]]
     }
-    incr position
   }
+  lappend chains $entries
 }
-close $map
+write_chain_map $out_dir/chains.txt flow/scan_order.tcl $chains
 
 # Write the reordered design
 write_db $out_dir/sibia_nr.odb

@@ -3,6 +3,7 @@
 read_db $::env(BUILD_DIR)/place/sibia_nr.odb
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] chain_map.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -221,22 +222,13 @@ foreach net [lsort -unique $ties] {
 puts "stitch: $removed scan_out ties removed"
 
 # Check the stitch: every scan flop once, lengths within one flop
-set seen [dict create]
-set chain_lengths {}
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lsearch -all -inline -not -exact $order($chain) LOCKUP]
-  foreach name $flops {
-    dict incr seen $name
-  }
-  lappend chain_lengths [llength $flops]
+  lappend chains $flops
   puts "stitch: chain $chain has [llength $flops] flops"
 }
-if {[dict size $seen] != $flop_count || [llength [lsearch -all -not [dict values $seen] 1]] > 0} {
-  error "stitch: the chains do not hold every scan flop exactly once"
-}
-if {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
-  error "stitch: chain lengths differ by more than one flop"
-}
+check_chain_balance stitch $chains $flop_count
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]
       && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
@@ -308,24 +300,19 @@ check_macros
 check_supplies
 
 # Write the chain map
-set map [open $out_dir/chains.txt w]
-puts $map "# Scan chains of sibia_nr, written by flow/scan_stitch.tcl"
-puts $map "# chain INDEX LENGTH SCAN_IN SCAN_OUT, then INDEX POSITION KIND CLOCK INSTANCE from scan_in on,"
-puts $map "# with instances named as in the netlist"
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  puts $map "chain $chain [lindex $chain_lengths $chain] scan_in\[$chain\] scan_out\[$chain\]"
-  set position 0
+  set entries {}
   foreach name $order($chain) {
     if {$name eq "LOCKUP"} {
-      puts $map "$chain $position lockup pclk scan_lockup"
+      lappend entries {lockup pclk scan_lockup}
     } else {
-      set clock [clock_port [[[$block findInst $name] findITerm CLK] getNet]]
-      puts $map "$chain $position flop $clock [string map {\\ {}} $name]"
+      lappend entries [list flop [clock_port [[[$block findInst $name] findITerm CLK] getNet]] $name]
     }
-    incr position
   }
+  lappend chains $entries
 }
-close $map
+write_chain_map $out_dir/chains.txt flow/scan_stitch.tcl $chains
 
 # Write the stitched design
 write_db $out_dir/sibia_nr.odb

@@ -185,8 +185,8 @@ release = true
 
 [[fault]]
 name = "scan_in_early"
-build = "python3 tests/faults/scan_in_early.py constraints/func.sdc build/port_hold_scan_in.sdc"
-command = "make -o build/pnr/final/sibia_nr.odb -o build/pnr/final/sibia_nr.spef port_hold PORT_HOLD_SDC=build/port_hold_scan_in.sdc"
+build = "python3 tests/faults/scan_in_early.py constraints/func.sdc constraints/func.sdc"
+command = "make -o build/pnr/final/sibia_nr.odb -o build/pnr/final/sibia_nr.spef port_hold"
 says = "with the specified driver"
 needs = ["build/pnr/final/sibia_nr.odb", "build/pnr/final/sibia_nr.spef"]
 release = true

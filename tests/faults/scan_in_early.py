@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 # Early scan input
-# Deliberate test bug: a copy of the functional constraints gives every scan_in
-# port a minimum input delay 30 ps lower, as a top that launches the scan data
-# earlier would, and the port hold check must find the hold misses.
+# Deliberate test bug: the functional constraints give every scan_in port a
+# minimum input delay 30 ps lower, as a top that launches the scan data earlier
+# would, and the port hold check must find the hold misses. The fault run
+# rewrites constraints/func.sdc in place in its copy of the project, so that
+# the check's command is the same with and without the fault; by hand, give a
+# second path to write a copy there instead.
 
 import re
 import sys

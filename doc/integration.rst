@@ -10,16 +10,16 @@ the scan ports are on the north edge. What the block does at its ports and
 registers is specified in *Sibia-NR interface*. These notes give what you need
 to place, connect, time and power each instance.
 
-These notes describe release 1.1 of the block, the design that main builds.
-It passed a whole sign-off run on the working build (run signoff-04, ``SIGNOFF
-PASS``), and its release run from a clean checkout, with the release bars, is
-still to come. Release 1.0 (commit caba67c, run release-1.0) is the released
-version, and 1.1 replaces it in place. The RTL, the constraints, the outline, the pins, the
-supply pins and the M7 reservation are those of 1.0, and the LEF is the same
-file. Only the layout after the clock tree changed: the scan chains now
-follow the clock tree, and hold is repaired with smaller margins, which took
-out 16,385 of the 20,682 hold buffers (runs hold-cause-01 and order-01).
-Every figure below is from signoff-04 unless another run is named.
+These notes describe release 1.1 of the block, commit 53b6ed0 (tag
+``v1.1``), signed off by its release run from a clean checkout (run
+release-1.1, ``SIGNOFF PASS`` with the release bars). It replaces release
+1.0 (commit caba67c, run release-1.0) in place. The RTL, the constraints, the
+outline, the pins, the supply pins and the M7 reservation are those of 1.0,
+and the LEF is the same file. Only the layout after the clock tree changed:
+the scan chains now follow the clock tree, and hold is repaired with smaller
+margins, which took out 16,385 of the 20,682 hold buffers (runs hold-cause-01
+and order-01). Every figure below is from release-1.1 unless another run is
+named.
 
 Hand-off views
 --------------
@@ -82,7 +82,8 @@ every whole sign-off run compares them with the ones that it has just built.
 ``make read_views`` reads all of the views back as a top would: the LEF with
 the kit's technology LEF, the netlist linked against the kit's cells and the
 memories with the SPEF and the SDC on it, and each Liberty model in a top
-that holds one block against the port budgets (run views-01).
+that holds one block against the port budgets (runs views-01 and, for
+release 1.1, release-1.1).
 
 After detailed routing, a timing-repair stage extracts the routed DEF as above
 and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
@@ -91,7 +92,7 @@ routed design on unchanged when neither does, and stops the build on any miss
 left after repair. The final design and every view come from that stage, and
 the SPEF is the one it extracted and judged. It judges hold from an ideal
 edge at the data pins, as the flow repairs it. On the routed design of
-signoff-04 it found no miss (setup at SS +51.75 ps, hold at FF +5.31 ps), so
+release-1.1 it found no miss (setup at SS +51.75 ps, hold at FF +5.31 ps), so
 it passed that design on unchanged (runs eco-01 and order-01).
 
 The Liberty models and the SDC cover the functional mode alone. Their
@@ -123,7 +124,7 @@ Core       297.216      196.560      58,421        1.728 west and east, 2.16 sou
 =========  ===========  ===========  ============  ===============================
 
 The signal pins, counted by edge and layer in the PINS section of the routed
-DEF of signoff-04 (the same as in release 1.0), are:
+DEF of release-1.1 (the same as in release 1.0), are:
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +186,7 @@ Keep-out
 The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
 the reserved M7 tracks. The table below is derived from the LEF, from the
 floorplan script and from the special nets of the routed DEF of release-1.0,
-unchanged in signoff-04. It
+unchanged in release-1.1. It
 gives what the block has at and over its edges and what you must leave there.
 
 .. list-table::
@@ -248,8 +249,8 @@ Insertion delay from the pin to the registers, at the rising edge:
 
    * - Clock
      - Corner
-     - Port registers, mean (ps), clock report of signoff-04
-     - All registers, least to largest (ps), clock report of signoff-04
+     - Port registers, mean (ps), clock report of release-1.1
+     - All registers, least to largest (ps), clock report of release-1.1
      - Liberty model, min clock tree path (ps)
      - Liberty model, max clock tree path (ps)
    * - ``clk``
@@ -288,7 +289,7 @@ against that arrival: your clock must reach them one insertion delay after it
 reaches the block's pin, at SS and at FF alike. A clock tree builder at the
 top can take the clock-tree-path arcs of the Liberty models as the pin's own
 latency. Inside the block, the port registers of ``clk`` lie within 9.6 ps of
-the registers' mean at SS and 5.8 ps at FF, and signoff-04 measured 31.9 ps of
+the registers' mean at SS and 5.8 ps at FF, and release-1.1 measured 31.9 ps of
 clock skew and 9.8 ps at the port registers.
 
 The two blocks share no path, so each one is balanced only against the top
@@ -442,7 +443,7 @@ Chain   In               Out               Length and clock                Outpu
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in signoff-04
+3,622 shift cycles. The shift simulation of the final netlist in release-1.1
 moved 29,494 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
@@ -465,7 +466,7 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In signoff-04 shift mode had +201.2 ps of setup
+are those of functional mode. In release-1.1 shift mode had +201.2 ps of setup
 slack at SS and +5.3 ps of hold slack at FF.
 
 Power
@@ -482,7 +483,7 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of signoff-04 ran the testbench's sustained workload on the
+The power check of release-1.1 ran the testbench's sustained workload on the
 final netlist with extracted wires at the 909 ps period, with the kit's
 typical libraries at 0.7 V and 25 C. The static drop was analysed at that
 power with ideal supplies on the M9 pins (VDD over its 27, VSS over its 28),
@@ -492,11 +493,11 @@ were not supplies in that analysis, and no drop was analysed at SS or FF.
 =================================  ============================  =================
 Figure                             Value                         Run
 =================================  ============================  =================
-Power at the workload              118.7 mW at 0.7 V             signoff-04
-Of it in the memories              67.1 mW                       signoff-04
-Mean supply current                170 mA (118.7 mW at 0.7 V)    from signoff-04
-Static drop, VDD                   1.54% (10.8 mV)               signoff-04
-Static drop, VSS                   0.98% (6.8 mV)                signoff-04
+Power at the workload              118.7 mW at 0.7 V             release-1.1
+Of it in the memories              67.1 mW                       release-1.1
+Mean supply current                170 mA (118.7 mW at 0.7 V)    from release-1.1
+Static drop, VDD                   1.54% (10.8 mV)               release-1.1
+Static drop, VSS                   0.98% (6.8 mV)                release-1.1
 =================================  ============================  =================
 
 The drop at the top adds to the block's. The block uses 1.54% on VDD and 0.98%
@@ -535,7 +536,7 @@ edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
 its open tracks fall on the tracks of your buses.
 
 The track report states the reservation and what the block has on M7. That
-of the design of signoff-04 reads::
+of the design of release-1.1 reads::
 
     M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
@@ -562,7 +563,7 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of signoff-04 passed. These points passed with little margin, or
+Every check of release-1.1 passed. These points passed with little margin, or
 were checked only in part:
 
 .. list-table::
@@ -573,7 +574,7 @@ were checked only in part:
      - Figure
      - What it means at the top
    * - Hold at FF
-     - +5.3 ps worst (signoff-04), on a scan link inside the inverse
+     - +5.3 ps worst (release-1.1), on a scan link inside the inverse
        transform (``word[95]`` to ``word[198]``), in both modes. Every input
        port keeps +7.6 ps or more with the specified ``BUFx2_ASAP7_75t_L``
        driver and +6.7 ps or more with an ideal edge at the pin
@@ -619,7 +620,7 @@ were checked only in part:
      - The Liberty models give the clock insertion only as clock tree paths
        on the clock pins, and one range for all of a clock's registers. Read
        back in a top, the FF model left +7.2 ps of hold at the ports and the
-       SS model +59.9 ps of setup (``make read_views`` on signoff-04's
+       SS model +59.9 ps of setup (``make read_views`` on release-1.1's
        build).
      - Propagate your clocks into the block, and check the models against
        flat timing of the netlist and SPEF at both corners before you close

@@ -227,6 +227,16 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - 20,000 (44.3% util.)
+   * - `release-1.1`_
+     - 2026-12-21
+     - release run from a clean checkout at 53b6ed0, release bars, SIGNOFF PASS
+       (a first one at 6ea264a failed its faults check alone)
+     - +51.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 20,000 (44.3% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -249,3 +259,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _hold-cause-01: hold-cause-01.rst
 .. _order-01: order-01.rst
 .. _signoff-04: signoff-04.rst
+.. _release-1.1: release-1.1.rst

@@ -84,8 +84,9 @@ In 01b the new serpentine left setup at SS at -10.4 ps after the order stage
 scan wires, and the hold stage repaired hold against that. 01c lets the order
 stage repair setup after its new wires (+19.9 ps), and ended at +51.8 ps.
 
-01c is the design of release 1.1, and signoff-04 is its whole sign-off
-run, with the hold buffers by class. The 93 of 01b come from the buffer
+01c is the design of release 1.1, signoff-04 is its whole sign-off
+run on the working build and release-1.1 its release run, each with the
+hold buffers by class. The 93 of 01b come from the buffer
 count script run once with a placeholder power table, so only its counts
 were read.
 

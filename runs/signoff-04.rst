@@ -11,8 +11,8 @@ wrote the run's figures to ``runs/signoff.csv`` instead of comparing them,
 and the nine faults that are planted only at a release were not planted.
 
 This is not the release run. Release 1.1 is signed off only by a run of
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which is
-still to run.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which ran
+later as release-1.1 and gave the same figures.
 
 Project checks
 --------------

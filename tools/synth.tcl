@@ -45,6 +45,14 @@ if {[info exists ::env(SYNTH_KEEP)]} {
     set_keep_hierarchy $::env(SYNTH_KEEP)
 }
 
+# The constraints take the core period and crossing bound from make, and an
+# unset one would only warn here, leaving the clock out
+foreach name {CORE_PERIOD CROSSING_BOUND} {
+    if {![info exists ::env($name)]} {
+        error "synthesis: $name is not set"
+    }
+}
+
 # Read the design and its functional constraints
 set_reset_inputs {rst_n presetn}
 read_rtl -top $top {*}$sources

@@ -11,6 +11,7 @@ MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
 BENCH = tb/sibia_nr_tb.sv
 BENCH_TOP = sibia_nr_tb
 CONFIG = signoff/sibia_nr.toml
+CONFIG_GRADE = signoff/sibia_nr_1g25.toml
 
 # Build folders
 STAMP_DIR = build/stamps
@@ -19,6 +20,13 @@ SIM_DIR = build/sim
 SIM_CELLS = build/sim/asap7_icg_L.v
 CI_DIR = build/ci
 EQ_DIR = $(CI_DIR)/equivalence
+
+# Core period and crossing bound, in ps, that synthesis and layout build for.
+# The 1.25 GHz grade's period; the 1.1 GHz configuration signs off the same
+# layout at 909 ps.
+CORE_PERIOD = 800
+CROSSING_BOUND = 800
+export CORE_PERIOD CROSSING_BOUND
 
 # Names shared with the layout stages
 NETLIST = $(SYN_DIR)/$(TOP).v
@@ -39,11 +47,12 @@ all: synth
 # fresh checkout does not redo stages whose inputs are the same.
 STAMP_FILES_rtl = $(RTL) $(MACRO_MODELS)
 STAMP_FILES_synth = tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+STAMP_VARS_synth = CORE_PERIOD=$(CORE_PERIOD) CROSSING_BOUND=$(CROSSING_BOUND)
 STAMP_FILES_bench = $(BENCH) $(wildcard tests/cases/*/*)
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@{ sha256sum $(STAMP_FILES_$*); echo "$(STAMP_VARS_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -73,22 +82,29 @@ units: $(SYN_DIR)/units/units.log
 # Equivalence of the placed netlist with the RTL
 equivalence: $(EQ_DIR)/pass
 
-# Constraints and taps on the placed design
-early: $(PLACED_DEF)
-	signoff run $(CONFIG) -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early
+# Run the sign-off command without the flow's period, so that each
+# configuration's constraints read only the period that it sets itself
+SIGNOFF = env -u CORE_PERIOD -u CROSSING_BOUND signoff
+
+# Constraints and taps on the placed design, for each configuration
+.PHONY: early_sibia_nr early_sibia_nr_1g25
+early: early_sibia_nr early_sibia_nr_1g25
+
+early_sibia_nr early_sibia_nr_1g25: early_%: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early_$*
 
 # Sign-off checks on the sources
 CI_ONLY = lock,design,bench,mutants
 
 rtl_checks:
-	signoff run $(CONFIG) -j $(TOOL_THREADS) --only $(CI_ONLY) --out $(CI_DIR)/rtl
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --only $(CI_ONLY) --out $(CI_DIR)/rtl
 
 # Continuous integration
 # The source checks run beside the layout checks, two jobs of four threads.
 # Every check runs even when an earlier one fails, but those that need the
 # placed design are counted as failed without running once placement fails.
-CI_CHECKS = place equivalence early check_floorplan
-CI_NEEDS_PLACE = equivalence early check_floorplan
+CI_CHECKS = place equivalence early_sibia_nr early_sibia_nr_1g25 check_floorplan
+CI_NEEDS_PLACE = equivalence early_sibia_nr early_sibia_nr_1g25 check_floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -210,7 +226,8 @@ SIGNOFF_FLAGS =
 signoff: $(NETLIST) $(FINAL_TARGETS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff_scripts || status=1; \
-	signoff run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_GRADE) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory hold_buffers || status=1; \
 	exit $$status
 

@@ -1,7 +1,13 @@
 # Sibia-NR functional mode
 
+# Core period and crossing bound of the configuration, in ps.
+# Each sign-off configuration and the flow set both; 909 for the 1.1 GHz part
+# and 800 for the 1.25 GHz grade.
+set core_period $::env(CORE_PERIOD)
+set crossing_bound $::env(CROSSING_BOUND)
+
 # Core and APB clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -86,14 +92,14 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 # The request passes a two-flop synchronizer in the core domain. Bound the wire
 # into its first stage at one core period, and drop hold across the clocks.
 set request_sync [get_pins {u_nr_control.u_apb_crossing.u_request_sync.meta*/D}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
 # Acknowledge and core reset into the APB side
 # Both pass two-flop synchronizers in the pclk domain. Bound the wires into the
 # first stages at one core period, and drop hold across the clocks.
 set apb_sync [get_pins {u_nr_control.u_apb_slave.u_acknowledge_sync.meta*/D u_nr_control.u_apb_slave.u_core_reset_sync.meta*/D}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
 set_false_path -hold -from [get_clocks clk] -to $apb_sync
 
 # APB address and write data
@@ -102,7 +108,7 @@ set_false_path -hold -from [get_clocks clk] -to $apb_sync
 # them at one core period so the request, two synchronizer stages later, still
 # finds them settled.
 set request_hold [get_cells {u_nr_control.u_apb_slave.request_addr* u_nr_control.u_apb_slave.request_write* u_nr_control.u_apb_slave.request_wdata*}]
-set_max_delay 909 -ignore_clock_latency -from $request_hold -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_hold -to [get_clocks clk]
 set_false_path -hold -from $request_hold -to [get_clocks clk]
 
 # Core read data
@@ -110,7 +116,7 @@ set_false_path -hold -from $request_hold -to [get_clocks clk]
 # until the next request, so the APB side reads them only after the
 # synchronized acknowledge. Bound them at one core period for the same reason.
 set response_hold [get_cells {u_nr_control.u_apb_crossing.response_data* u_nr_control.u_apb_crossing.response_error*}]
-set_max_delay 909 -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
 set_false_path -hold -from $response_hold -to [get_clocks pclk]
 
 # Scan path into the core section of chain 7
@@ -119,6 +125,6 @@ set_false_path -hold -from $response_hold -to [get_clocks pclk]
 # clock, so here it is bounded at one core period like the other crossings.
 set lockups [get_cells -quiet -filter "ref_name =~ DLL*" *]
 if {[llength $lockups]} {
-    set_max_delay 909 -ignore_clock_latency -from $lockups -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $lockups -to [get_clocks clk]
     set_false_path -hold -from $lockups -to [get_clocks clk]
 }

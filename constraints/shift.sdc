@@ -1,5 +1,9 @@
 # Sibia-NR scan shift mode
 
+# Crossing bound of the configuration, in ps: one core period, as in the
+# functional mode
+set crossing_bound $::env(CROSSING_BOUND)
+
 # Shift clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -64,20 +68,20 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # Bound the request into its core-side synchronizer at one core period
 set request_sync [get_pins {u_nr_control.u_apb_crossing.u_request_sync.meta*/D}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
 # Bound the acknowledge and core reset into their APB-side synchronizers
 set apb_sync [get_pins {u_nr_control.u_apb_slave.u_acknowledge_sync.meta*/D u_nr_control.u_apb_slave.u_core_reset_sync.meta*/D}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
 set_false_path -hold -from [get_clocks clk] -to $apb_sync
 
 # Bound the held address and write data at one core period
 set request_hold [get_cells {u_nr_control.u_apb_slave.request_addr* u_nr_control.u_apb_slave.request_write* u_nr_control.u_apb_slave.request_wdata*}]
-set_max_delay 909 -ignore_clock_latency -from $request_hold -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_hold -to [get_clocks clk]
 set_false_path -hold -from $request_hold -to [get_clocks clk]
 
 # Bound the held read data and error at one core period
 set response_hold [get_cells {u_nr_control.u_apb_crossing.response_data* u_nr_control.u_apb_crossing.response_error*}]
-set_max_delay 909 -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
 set_false_path -hold -from $response_hold -to [get_clocks pclk]

@@ -18,7 +18,7 @@ read_corner_libraries $platform $corner
 read_spef $spef
 read_hold_edge_constraints $::env(SDC_FUNC) [file dirname $report] read_sdc
 read_spef $spef
-puts "eco judge: $::env(ECO_ODB) at $tag with [file tail $spef]"
+puts "eco judge: $::env(ECO_ODB) at $tag with [file tail $spef], clk period $::env(CORE_PERIOD) ps"
 
 # Count the endpoints below the slack floor on one side.
 # The floor of 1 ps covers the router's timer, which read the worst hold

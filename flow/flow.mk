@@ -122,10 +122,12 @@ define extract
 	  tail -n 1 $(2:.spef=_extract.log); } || { tail -n 20 $(2:.spef=_extract.log); exit 1; }
 endef
 
-# Judge a design at SS and FF side by side: $(1) the database, $(2) the SPEF, $(3) the reports' stem
+# Judge a design at SS and FF side by side: $(1) the database, $(2) the SPEF, $(3) the reports' stem,
+# $(4) the core period and crossing bound in ps
 define judge
 	pids=""; \
 	for corner in ss ff; do \
+	  CORE_PERIOD=$(4) CROSSING_BOUND=$(4) \
 	  ECO_CORNER=$$corner ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPORT=$(3)_$$corner.tsv THREADS=$(ECO_JUDGE_THREADS) \
 	    $(PNR) flow/eco_judge.tcl > $(3)_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -141,7 +143,7 @@ $(ECO_DIR)/routed.spef: flow/eco_extract.tcl flow/kit_views.tcl $(PNR_DIR)/route
 
 $(ECO_DIR)/routed_ss.tsv $(ECO_DIR)/routed_ff.tsv &: flow/eco_judge.tcl flow/hold_edge.tcl flow/corner.tcl $(SDC_FUNC) \
   $(ECO_DIR)/routed.spef
-	$(call judge,$(PNR_DIR)/route/sibia_nr.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/routed)
+	$(call judge,$(PNR_DIR)/route/sibia_nr.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/routed,$(CORE_PERIOD))
 
 # A design passed on unchanged is a copy of the routed files, whose dates are
 # older than the judgement's: the stage's outputs are dated after the stage,
@@ -162,10 +164,23 @@ $(ECO_DIR)/repaired.spef: flow/eco_extract.tcl flow/kit_views.tcl $(ECO_DIR)/sib
 	  $(strip $(call extract,$(ECO_DIR)/sibia_nr.def,$@)); \
 	fi
 
+# Period of the repair gate
+# The gate judges at the period that the flow is built for. Only once the
+# 1.25 GHz grade is declared missed (GRADE_MISSED = yes) does it judge at the
+# 1.1 GHz period, so that the final design and views are still written; the
+# grade's misses are then judged and printed beside it, and listed as open.
+GRADE_MISSED = no
+GATE_PERIOD = $(if $(filter yes,$(GRADE_MISSED)),909,$(CORE_PERIOD))
+STAMP_FILES_gate = flow/eco_judge.tcl
+STAMP_VARS_gate = GATE_PERIOD=$(GATE_PERIOD) CORE_PERIOD=$(CORE_PERIOD)
+
 # Judge the repaired design, and fail on any miss left at either corner
 $(ECO_DIR)/repaired_ss.tsv $(ECO_DIR)/repaired_ff.tsv &: flow/eco_judge.tcl flow/hold_edge.tcl flow/corner.tcl $(SDC_FUNC) \
-  $(ECO_DIR)/repaired.spef
-	$(call judge,$(ECO_DIR)/sibia_nr.odb,$(ECO_DIR)/repaired.spef,$(ECO_DIR)/repaired)
+  $(ECO_DIR)/repaired.spef $(STAMP_DIR)/gate.sum
+	@echo "eco: the gate judges at $(GATE_PERIOD) ps"
+	$(call judge,$(ECO_DIR)/sibia_nr.odb,$(ECO_DIR)/repaired.spef,$(ECO_DIR)/repaired,$(GATE_PERIOD))
+	$(if $(filter-out $(CORE_PERIOD),$(GATE_PERIOD)),@echo "eco: the grade is declared missed; its figures at $(CORE_PERIOD) ps follow")
+	$(if $(filter-out $(CORE_PERIOD),$(GATE_PERIOD)),$(call judge,$(ECO_DIR)/sibia_nr.odb,$(ECO_DIR)/repaired.spef,$(ECO_DIR)/repaired_grade,$(CORE_PERIOD)))
 	awk -F '\t' '{ lines++ } NF != 4 || $$4 !~ /^[0-9]+$$/ { print "eco: unreadable line: " $$0; bad = 1 } \
 	  $$4 > 0 { print "eco: " $$2 " miss left at " $$1 ": " $$4; bad = 1 } \
 	  END { if (lines != 10) { print "eco: " lines " figures, 10 expected"; bad = 1 } exit bad }' \

@@ -30,5 +30,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
 # The platform's clock wire value (51 ohm/um) is far above the M5 trunk the tree is built on
 set_wire_rc -clock -layer M5
 
-# Keep odd sizes and flops without a scan twin out of repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+# Keep odd sizes, flops without a scan twin and clock inverters out of repair.
+# The scan checks and the shift simulation expect the scan_en tree to hold
+# only plain buffers and inverters.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* CKINVDC*}

@@ -147,23 +147,81 @@ set input_channel [list [lindex [macro_box $in2] 3] [lindex [macro_box $in1] 1]]
 set output_channel [list [lindex [macro_box $ag3] 3] [lindex [macro_box $ag1] 1]]
 set group_stage [list [lindex [macro_box $forward_stack] 2] [lindex [macro_box $filtered_stack] 0]]
 
-# Put each interface on its own edge
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+# Read the signal pins of the released abstract: name, layer and rectangle
+proc released_pins {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  set name ""
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set name [lindex $words 1]
+        set use ""
+        set layer ""
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$name ne "" && $use eq "SIGNAL"} {
+          dict set pins $name [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $name} {
+          set name ""
+        }
+      }
+    }
   }
-  return $names
+  return $pins
 }
-set_io_pin_constraint -region [format "left:%.3f-%.3f" {*}$input_channel] \
-  -pin_names [port_names s_axis_*]
-set_io_pin_constraint -region [format "right:%.3f-%.3f" {*}$output_channel] \
-  -pin_names [port_names m_axis_*]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" {*}$group_stage] \
-  -pin_names [port_names {apb_* pclk presetn}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" {*}$group_stage] \
-  -pin_names [port_names {clk rst_n scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+
+# Check that the released pins of an interface lie on its edge, inside its span
+proc check_edge {pins pattern edge span width height} {
+  set count 0
+  foreach port [get_ports $pattern] {
+    set name [get_name $port]
+    lassign [dict get $pins $name] layer x0 y0 x1 y1
+    switch -- $edge {
+      left { set on [expr {$x0 == 0}]; set along [expr {($y0 + $y1) / 2}] }
+      right { set on [expr {abs($x1 - $width) < 1e-6}]; set along [expr {($y0 + $y1) / 2}] }
+      bottom { set on [expr {$y0 == 0}]; set along [expr {($x0 + $x1) / 2}] }
+      top { set on [expr {abs($y1 - $height) < 1e-6}]; set along [expr {($x0 + $x1) / 2}] }
+    }
+    if {!$on || $along < [lindex $span 0] || $along > [lindex $span 1]} {
+      error "floorplan: released pin $name lies off the $edge edge span $span"
+    }
+    incr count
+  }
+  puts [format "floorplan: %3d pins %-24s on the %s edge, %.3f to %.3f um" $count $pattern $edge {*}$span]
+}
+
+# Place every pin where the released abstract has it.
+# The pin placer first spread each interface over its edge span below; the
+# top has routed to those pins since, so they are frozen and read back from
+# the released LEF, and each is checked against its span.
+set pins [released_pins [file join [file dirname [info script]] .. views sibia_nr.lef]]
+if {[dict size $pins] != [llength [get_ports *]]} {
+  error "floorplan: [dict size $pins] released signal pins for [llength [get_ports *]] ports"
+}
+check_edge $pins s_axis_* left $input_channel $width $height
+check_edge $pins m_axis_* right $output_channel $width $height
+check_edge $pins {apb_* pclk presetn} bottom $group_stage $width $height
+check_edge $pins {clk rst_n scan_*} top $group_stage $width $height
+foreach port [get_ports *] {
+  set name [get_name $port]
+  lassign [dict get $pins $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "floorplan: [dict size $pins] pins placed as released"
 
 # Block every third M7 track, counted from the west edge, for the top's buses
 set m7 [[$db getTech] findLayer M7]

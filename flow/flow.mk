@@ -32,7 +32,7 @@ pdn: $(PNR_DIR)/pdn/sibia_nr.odb
 place: $(PNR_DIR)/place/sibia_nr.odb
 stitch: $(PNR_DIR)/stitch/sibia_nr.odb
 
-$(PNR_DIR)/floorplan/sibia_nr.odb: flow/floorplan.tcl flow/common.tcl flow/corner.tcl $(NETLIST)
+$(PNR_DIR)/floorplan/sibia_nr.odb: flow/floorplan.tcl flow/common.tcl flow/corner.tcl views/sibia_nr.lef $(NETLIST)
 	$(call run_stage,floorplan,floorplan)
 
 $(PNR_DIR)/scan/sibia_nr.odb: flow/scan_swap.tcl flow/common.tcl flow/corner.tcl $(PNR_DIR)/floorplan/sibia_nr.odb

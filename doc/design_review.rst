@@ -8,7 +8,9 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``), and
 cases by their folder under ``tests/cases/``. A second reading of the plan
 added findings 14 to 18. The plan for release 1.1, which reorders the scan
 chains along the clock tree and lowers the hold repair margins in the same
-outline, was read the same way and added findings 19 to 21.
+outline, was read the same way and added findings 19 to 21. The plan for
+release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
+1.1 GHz part, added findings 22 to 28.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,69 @@ outline, was read the same way and added findings 19 to 21.
      - The share is stated against the standard cells, with both bases
        named.
      - The hold-buffer count of the release 1.1 run
+   * - 22
+     - The grade's limits bound every maximum delay at one core period,
+       800 ps, but both modes' constraints held five and four
+       ``set_max_delay 909`` lines on the synchronizers, the held APB words
+       and the lockup latch, so the grade's sdc check fails in both modes.
+     - Serious
+     - Both modes take the core period and the crossing bound from the
+       configuration (``CORE_PERIOD``, ``CROSSING_BOUND``): 909 ps for
+       ``sibia_nr`` and 800 ps for ``sibia_nr_1g25``.
+     - The early sign-off of both configurations in CI; the sdc and slack
+       checks of both in run release-1.2; run config-01 for the 1.1 GHz
+       figures on release 1.1's layout
+   * - 23
+     - Moving the stream budgets to 40% and 45% of 800 ps (320 and 360 ps
+       outside) takes up to 49 ps from the top on every ``m_axis`` bit, since
+       the wires to the neighbouring stages do not get shorter.
+     - Serious
+     - The grade keeps 364 and 409 ps outside, which leaves 436 and 391 ps
+       inside the block.
+     - The grade's sign-off in run release-1.2, and the Liberty models read
+       back in a top at 800 ps (``make read_views``)
+   * - 24
+     - Registering ``m_axis_tready`` tells the block of a transfer a cycle
+       late, so every beat is sent twice while the sink holds it high.
+       Release 1.1's input hold buffers left the path +55 ps at 909 ps, so it
+       would miss by about 54 ps at 800 ps.
+     - Serious
+     - ``m_axis_tready`` is never registered. A cut of its fanout to a small
+       output buffer was planned for the case that the grade's routed design
+       missed, but the routed path has +72.9 ps at SS (800 ps) without hold
+       buffers on it, so the frozen RTL stays as it is.
+     - Runs grade-01 and grade-02 (the path at SS), and the testbench's
+       back-pressure runs (``test=basic``, ``test=framing``, ``test=cases``)
+   * - 25
+     - A new tree moves the insertion delay that the top balances its port
+       registers to. A tree 10 ps earlier at FF leaves about -3 ps of hold at
+       the top, against the +7.2 ps of release 1.1.
+     - Serious
+     - No useful skew is used. The grade's tree came out later than release
+       1.1's, so the integration notes give the new insertion delays and
+       tell the top to rebalance its port registers to them.
+     - The clock report and the Liberty models read back in a top, in runs
+       grade-02 and release-1.2
+   * - 26
+     - The repair stage fails the build on any miss left, and the final
+       stage depends on it, so a grade missed by a few ps would leave no
+       final design, GDS or views for either configuration.
+     - Serious
+     - The repair gate judges at the period that the flow is built for. Once
+       the grade is declared missed (``GRADE_MISSED = yes``) it judges at
+       909 ps and prints the 800 ps figures beside it, to be listed as open.
+     - Run grade-02, which shows the gate at each period once
+   * - 27
+     - 1.5 and 2.5 mW times 1.25/1.1 are 1.7045 and 2.8409 mW, first
+       written as 1.70 and 2.84, which rounds the memories' power down.
+     - Minor
+     - The grade's limits give 1.71, 2.85 and 4.55 mW.
+     - The grade's static drop in run release-1.2
+   * - 28
+     - The testbench takes the clock from the design description, which
+       says 909 ps, so the grade's power and drop would rest on the 1.1 GHz
+       activity.
+     - Minor
+     - The grade has its own description (``design_1g25.json``) with
+       ``clk`` at 800 ps.
+     - The grade's bench, power and drop checks in run release-1.2

@@ -132,7 +132,13 @@ Ports                                Edge   Span
 ===================================  =====  =========================================
 
 Pins on the west and east edges are on M4, those on the south and north on
-M5.
+M5. For release 1.0 the pin placer spread each interface over its span, at
+least two tracks apart and 5 um from the corners. The top has routed to those
+pins since, so they are frozen: the floorplan reads every signal pin's layer
+and rectangle from the released abstract (``views/sibia_nr.lef``), checks
+that each lies on its interface's edge inside its span, and places it there.
+A pin placer run on a new netlist would order the pins otherwise, as the
+first layout at 800 ps showed (run grade-01).
 
 M7 reservation
 --------------

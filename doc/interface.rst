@@ -15,7 +15,7 @@ buffer, so that ``tready`` is a register output.
 ======================  ====  =====  =====  =====  ==================================================
 Port                    Dir   Width  Clock  Edge   Use
 ======================  ====  =====  =====  =====  ==================================================
-``clk``                 in    1             north  Core clock, 909 ps
+``clk``                 in    1             north  Core clock, 909 ps, or 800 ps in the 1.25 GHz grade
 ``rst_n``               in    1      async  north  Core reset, active low
 ``s_axis_tdata``        in    64     clk    west   4 pixels, pixel ``k`` in bits ``16k+9`` to ``16k``
 ``s_axis_tvalid``       in    1      clk    west

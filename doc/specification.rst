@@ -2,7 +2,8 @@ Sibia-NR specification
 ======================
 
 Sibia-NR is the block-matching 3D-transform denoiser of the still-capture ISP,
-built as one flat hard macro, ``sibia_nr``, on ASAP7 at 1.1 GHz. It takes a
+built as one flat hard macro, ``sibia_nr``, on ASAP7 at 1.1 GHz, with a
+1.25 GHz speed grade of the same layout. It takes a
 10-bit luma stripe 64 columns wide on an AXI4-Stream and returns the 32
 denoised columns in its middle on a second AXI4-Stream. Software programs it
 over APB. The reference model in ``model/`` is the executable form of this
@@ -18,6 +19,27 @@ Pixel rate and group period
 A 12.5-megapixel burst at 16 frames/s is 200 Mpixel/s. At five cycles per
 output pixel that is 1.0 GHz, and 10% for stripe turnarounds gives 1.1 GHz,
 so the core period is 909 ps.
+
+The 1.25 GHz grade serves 18 frames/s bursts of the same size: 225 Mpixel/s,
+five cycles a pixel and 10% give 1.2375 GHz, so its core period is 800 ps.
+The grade is the same layout, with the same function, memories, outline and
+pins. It is built for 800 ps and signed off twice, once against the 1.1 GHz
+limits (configuration ``sibia_nr``) and once against the grade's
+(``sibia_nr_1g25``). Only what follows the core clock differs between them:
+
+==========================================  ===============  ===============
+Item                                        1.1 GHz          1.25 GHz
+==========================================  ===============  ===============
+``clk`` period                              909 ps           800 ps
+Crossing bound, both modes                  909 ps           800 ps
+Macro power for the static drop, input      1.5, 2.5 and     1.71, 2.85 and
+bank, aggregation bank and stack            4.0 mW           4.55 mW
+==========================================  ===============  ===============
+
+The port budgets, the uncertainties, ``pclk`` and the shift mode are the same
+in both, because the port budgets are set by the wires to the neighbouring
+stages, which a faster clock does not shorten. The memories' read power
+scales with the access rate by 1.25/1.1, rounded up.
 
 Reference patches sit on a 4-pixel grid, so each reference patch, with its
 group, produces 16 output pixels on average, and one group must leave every
@@ -332,7 +354,8 @@ multiply retimed ahead of it.
 Clocks and resets
 -----------------
 
-There are two clocks: ``clk`` (909 ps) and ``pclk`` (5 ns), asynchronous to
+There are two clocks: ``clk`` (909 ps, 800 ps in the grade) and ``pclk``
+(5 ns), asynchronous to
 each other. The APB domain holds only the bus interface. All control
 registers and both tables are in the core domain, so the shrink lanes read
 them without a crossing.
@@ -371,7 +394,9 @@ Budgets
 
 Port budgets count from the mean clock arrival at the port registers, with a
 BUFx2 driver and a 10 fF load. Every port is registered, so the inside path
-is one wire and one flop:
+is one wire and one flop. The inside figures below are at 909 ps. The grade
+keeps the outside delays, so its inside paths are 109 ps shorter (409 ps for
+``s_axis_*`` and the other ports, 364 ps for ``m_axis_*``):
 
 =================  ======  =============  ==========================================
 Interface          Mode    Outside delay  Inside, after 27 ps setup uncertainty
@@ -384,7 +409,7 @@ every port         shift   4.0 ns of 10   5.97 ns
 =================  ======  =============  ==========================================
 
 The crossings between ``clk`` and ``pclk`` are bounded at one core period
-(909 ps), and their hold checks are dropped, because each one passes a
+(909 ps, 800 ps in the grade), and their hold checks are dropped, because each one passes a
 two-flop synchronizer or is held stable by one.
 
 The input banks carry, per slot of 80 cycles, 64 cycles of patch fetch on 2

@@ -86,12 +86,22 @@ equivalence: $(EQ_DIR)/pass
 # configuration's constraints read only the period that it sets itself
 SIGNOFF = env -u CORE_PERIOD -u CROSSING_BOUND signoff
 
-# Constraints and taps on the placed design, for each configuration
-.PHONY: early_sibia_nr early_sibia_nr_1g25
-early: early_sibia_nr early_sibia_nr_1g25
+# Constraints and taps on the placed design, both configurations side by side
+EARLY_CONFIGS = sibia_nr sibia_nr_1g25
 
-early_sibia_nr early_sibia_nr_1g25: early_%: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early_$*
+early: $(PLACED_DEF)
+	mkdir -p $(CI_DIR)
+	pids=""; \
+	for name in $(EARLY_CONFIGS); do \
+	  echo "early: $$name"; \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early_$$name \
+	    > $(CI_DIR)/early_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(EARLY_CONFIGS); do cat $(CI_DIR)/early_$$name.log; done; \
+	exit $$status
 
 # Sign-off checks on the sources
 CI_ONLY = lock,design,bench,mutants
@@ -103,8 +113,8 @@ rtl_checks:
 # The source checks run beside the layout checks, two jobs of four threads.
 # Every check runs even when an earlier one fails, but those that need the
 # placed design are counted as failed without running once placement fails.
-CI_CHECKS = place equivalence early_sibia_nr early_sibia_nr_1g25 check_floorplan
-CI_NEEDS_PLACE = equivalence early_sibia_nr early_sibia_nr_1g25 check_floorplan
+CI_CHECKS = place equivalence early check_floorplan
+CI_NEEDS_PLACE = equivalence early check_floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)

@@ -237,6 +237,34 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - 20,000 (44.3% util.)
+   * - `config-01`_
+     - 2026-12-22
+     - timing checks of the 1.1 GHz configuration, with the period as a
+       variable, on release 1.1's routed design: figures equal release-1.1's
+     - +51.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - n/a
+     - n/a
+     - 20,000 (44.3% util.)
+   * - `grade-01`_
+     - 2026-12-22
+     - final design built for 800 ps from release 1.1's flow; pins moved
+     - +29.8 (800 ps)
+     - 0
+     - +5.8
+     - 0
+     - 0 (router)
+     - 20,318 with taps (44.5% util.)
+   * - `grade-02`_
+     - 2026-12-22
+     - final design built for 800 ps with the released pins
+     - +30.2 (800 ps)
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 20,311 with taps (44.5% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -260,3 +288,6 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _order-01: order-01.rst
 .. _signoff-04: signoff-04.rst
 .. _release-1.1: release-1.1.rst
+.. _config-01: config-01.rst
+.. _grade-01: grade-01.rst
+.. _grade-02: grade-02.rst

@@ -61,10 +61,11 @@ read_verilog $top_file
 link_design top
 puts "read views: top with one block linked, [llength $ports] ports"
 
-# Clock the block at its pins, and let the top's registers see each clock one
-# insertion delay later, as the port budgets assume. Setup takes the later
-# insertion for inputs and the earlier for outputs, and hold the reverse.
-create_clock -name clk -period 909 [get_ports clk]
+# Clock the block at its pins at the flow's core period, and let the top's
+# registers see each clock one insertion delay later, as the port budgets
+# assume. Setup takes the later insertion for inputs and the earlier for
+# outputs, and hold the reverse.
+create_clock -name clk -period $::env(CORE_PERIOD) [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]

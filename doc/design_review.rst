@@ -188,7 +188,7 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
        configuration (``CORE_PERIOD``, ``CROSSING_BOUND``): 909 ps for
        ``sibia_nr`` and 800 ps for ``sibia_nr_1g25``.
      - The early sign-off of both configurations in CI; the sdc and slack
-       checks of both in run release-1.2; run config-01 for the 1.1 GHz
+       checks of both in run signoff-05; run config-01 for the 1.1 GHz
        figures on release 1.1's layout
    * - 23
      - Moving the stream budgets to 40% and 45% of 800 ps (320 and 360 ps
@@ -197,7 +197,7 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
      - Serious
      - The grade keeps 364 and 409 ps outside, which leaves 436 and 391 ps
        inside the block.
-     - The grade's sign-off in run release-1.2, and the Liberty models read
+     - The grade's sign-off in run signoff-05, and the Liberty models read
        back in a top at 800 ps (``make read_views``)
    * - 24
      - Registering ``m_axis_tready`` tells the block of a transfer a cycle
@@ -207,8 +207,8 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
      - Serious
      - ``m_axis_tready`` is never registered. A cut of its fanout to a small
        output buffer was planned for the case that the grade's routed design
-       missed, but the routed path has +72.9 ps at SS (800 ps) without hold
-       buffers on it, so the frozen RTL stays as it is.
+       missed, but the routed path has +40.5 ps at SS at 800 ps (+72.9 ps in
+       grade-01's layout), so the frozen RTL stays as it is.
      - Runs grade-01 and grade-02 (the path at SS), and the testbench's
        back-pressure runs (``test=basic``, ``test=framing``, ``test=cases``)
    * - 25
@@ -216,11 +216,12 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
        registers to. A tree 10 ps earlier at FF leaves about -3 ps of hold at
        the top, against the +7.2 ps of release 1.1.
      - Serious
-     - No useful skew is used. The grade's tree came out later than release
-       1.1's, so the integration notes give the new insertion delays and
-       tell the top to rebalance its port registers to them.
+     - No useful skew is used. The grade's tree came out 22.1 ps later at SS
+       and 12.5 ps later at FF at the port registers than release 1.1's, so
+       the integration notes give the new insertion delays and tell the top
+       to rebalance its port registers to them.
      - The clock report and the Liberty models read back in a top, in runs
-       grade-02 and release-1.2
+       grade-02 and signoff-05
    * - 26
      - The repair stage fails the build on any miss left, and the final
        stage depends on it, so a grade missed by a few ps would leave no
@@ -235,7 +236,7 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
        written as 1.70 and 2.84, which rounds the memories' power down.
      - Minor
      - The grade's limits give 1.71, 2.85 and 4.55 mW.
-     - The grade's static drop in run release-1.2
+     - The grade's static drop in run signoff-05
    * - 28
      - The testbench takes the clock from the design description, which
        says 909 ps, so the grade's power and drop would rest on the 1.1 GHz
@@ -243,4 +244,4 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
      - Minor
      - The grade has its own description (``design_1g25.json``) with
        ``clk`` at 800 ps.
-     - The grade's bench, power and drop checks in run release-1.2
+     - The grade's bench, power and drop checks in run signoff-05

@@ -467,6 +467,10 @@ The plan's table undercounted the transform most. Its eight shrink lanes
 the two corner turns (about 12,600) and the two transpose planes (about
 8,600) are each as large as the plan's whole group stage.
 
+The layout of both grades is built for 800 ps. Synthesized for that period,
+the design has 99,115 cells, 1.3% more than the 97,865 at 909 ps, with the
+same 28,970 flops (run grade-01).
+
 Units and their interfaces
 --------------------------
 

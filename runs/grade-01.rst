@@ -40,23 +40,23 @@ on a placed design at SS, with the scan flops, clock gates, 5% OCV and the
 27 ps uncertainty in and ideal clocks. It ran on this run's placed design at
 800 ps and on release 1.1's placed design at 909 ps:
 
-================================  ==============  ===============  ==========
-Unit                              1.1 at 909 ps   800 ps           Worst (ps)
-================================  ==============  ===============  ==========
-``u_nr_transform.u_dct_inv``      42              752              +30.6
-``u_nr_transform.u_group_filter`` 15              673              +35.4
-``u_nr_back.u_aggregate``         14              601              +35.5
-``u_nr_front.u_block_match``      3               523              +27.4
-``u_nr_control.u_nr_regs``        0               520              +44.3
-``u_nr_transform.u_dct_fwd``      2               485              +26.1
-``u_nr_back.u_normalize``         14              275              +28.5
-``u_nr_front.u_axis_in``          0               203              +43.7
-``u_nr_front.u_line_buffer``      0               76               +42.9
-``u_nr_back.u_axis_out``          0               41               +47.8
-others                            0               43               +37.1
-Total                             90              4,192
-Worst at SS                       +25.8           +26.1
-================================  ==============  ===============  ==========
+=================================  ==============  ===============  ==========
+Unit                               1.1 at 909 ps   800 ps           Worst (ps)
+=================================  ==============  ===============  ==========
+``u_nr_transform.u_dct_inv``       42              752              +30.6
+``u_nr_transform.u_group_filter``  15              673              +35.4
+``u_nr_back.u_aggregate``          14              601              +35.5
+``u_nr_front.u_block_match``       3               523              +27.4
+``u_nr_control.u_nr_regs``         0               520              +44.3
+``u_nr_transform.u_dct_fwd``       2               485              +26.1
+``u_nr_back.u_normalize``          14              275              +28.5
+``u_nr_front.u_axis_in``           0               203              +43.7
+``u_nr_front.u_line_buffer``       0               76               +42.9
+``u_nr_back.u_axis_out``           0               41               +47.8
+others                             0               43               +37.1
+Total                              90              4,192
+Worst at SS                        +25.8           +26.1
+=================================  ==============  ===============  ==========
 
 Placement repair met the period everywhere. The 20 worst endpoints at 800 ps
 are in the forward DCT divider (``remainder[6]``, +26.1 ps) and sums

@@ -78,7 +78,14 @@ Port registers off the mean, SS     9.6             7.9
 
 The tree builder put the tree at 324.6 to 344.3 ps at SS, about 30 ps later
 than release 1.1's 294.8 to 315.6 ps, with the same settings, and grade-01's
-trials of its settings did not move it. The mean at the port registers is
+trials of its settings did not move it. Counting the cells on each clock path
+of the final designs shows where the time goes. Below the 262 clock gates the
+subtrees are alike in both (9 gates with three levels of buffers under them,
+125 with two and 128 with one). Above them, release 1.1 hangs every gate at
+most seven cells below the pin, and this layout hangs 75 of them eight cells
+deep, so their branches are one buffer longer and the builder delays the rest
+of the tree to balance them. The builder places the gates in its tree as it
+places registers, and no setting of it was found that moves them up. The mean at the port registers is
 22.1 ps later at SS and 12.5 ps later at FF, more than the 3 ps that the top
 could absorb, so the integration notes give these figures and tell the top to
 rebalance its port registers to them. No useful skew is used. ``pclk``'s tree
@@ -90,4 +97,4 @@ What stays open
 
 The insertion delay is the one figure of the plan that this layout misses.
 The sign-off command was run on this layout in both configurations in run
-release-1.2.
+signoff-05.

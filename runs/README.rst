@@ -265,6 +265,16 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0 (router)
      - 20,311 with taps (44.5% util.)
+   * - `signoff-05`_
+     - 2026-12-22
+     - whole sign-off of grade-02's layout in both configurations, with
+       --record, from a clean checkout at 5aa5b5a; SIGNOFF PASS in both
+     - +139.4 at 909 ps, +30.4 at 800 ps (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 20,132 (44.5% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -291,3 +301,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _config-01: config-01.rst
 .. _grade-01: grade-01.rst
 .. _grade-02: grade-02.rst
+.. _signoff-05: signoff-05.rst

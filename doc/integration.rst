@@ -2,24 +2,27 @@ Sibia-NR integration notes
 ==========================
 
 ``sibia_nr`` is the block-matching 3D-transform denoiser of the still-capture
-ISP, hardened as one flat ASAP7 macro that runs at 1.1 GHz. The ISP top holds
-two of them, one per camera pipe. Pixels enter on the west edge on a 64-bit
-AXI4-Stream and leave on the east edge on a second one. Software reaches the
-registers over APB on the south edge, and the core clock, the core reset and
-the scan ports are on the north edge. What the block does at its ports and
-registers is specified in *Sibia-NR interface*. These notes give what you need
-to place, connect, time and power each instance.
+ISP, hardened as one flat ASAP7 macro. One layout serves two speed grades: the
+1.1 GHz part and the 1.25 GHz grade, each signed off against its own limits
+on the same routed design. The ISP top holds two of them, one per camera pipe.
+Pixels enter on the west edge on a 64-bit AXI4-Stream and leave on the east
+edge on a second one. Software reaches the registers over APB on the south
+edge, and the core clock, the core reset and the scan ports are on the north
+edge. What the block does at its ports and registers is specified in
+*Sibia-NR interface*. These notes give what you need to place, connect, time
+and power each instance.
 
-These notes describe release 1.1 of the block, commit 53b6ed0 (tag
-``v1.1``), signed off by its release run from a clean checkout (run
-release-1.1, ``SIGNOFF PASS`` with the release bars). It replaces release
-1.0 (commit caba67c, run release-1.0) in place. The RTL, the constraints, the
-outline, the pins, the supply pins and the M7 reservation are those of 1.0,
-and the LEF is the same file. Only the layout after the clock tree changed:
-the scan chains now follow the clock tree, and hold is repaired with smaller
-margins, which took out 16,385 of the 20,682 hold buffers (runs hold-cause-01
-and order-01). Every figure below is from release-1.1 unless another run is
-named.
+These notes describe version 1.2 of the block, signed off by a whole run
+from a clean checkout (run signoff-05) in both configurations:
+``sibia_nr`` at 1.1 GHz (909 ps) and ``sibia_nr_1g25`` at 1.25 GHz (800 ps).
+That run wrote the sign-off record, and the run with the release bars, which
+must follow in a run of its own, has not been made yet. Version 1.2 replaces
+release 1.1 (commit 53b6ed0, run release-1.1) in place. The RTL,
+the outline, the pins, the supply pins and the M7 reservation are those of
+1.1, and the LEF is the same file. The layout is built anew for 800 ps, so the
+netlist, the SPEF, the Liberty models and the clock insertion delay change:
+rebalance the top's port registers to the insertion delays of section Clocks.
+Every figure below is from signoff-05 unless another run is named.
 
 Hand-off views
 --------------
@@ -52,8 +55,9 @@ Hand-off views
      - A timing model of the final design at SS (0.63 V, 100 C). It is made
        in a session that reads only that corner's cell libraries, the
        memories' typical view, the SPEF below and the functional constraints
-       without their port drivers, with propagated clocks, 5% OCV and the 10%
-       memory derate.
+       at 800 ps without their port drivers, with propagated clocks, 5% OCV
+       and the 10% memory derate. Its arcs do not depend on the period, so it
+       serves both grades.
    * - FF Liberty
      - ``sibia_nr_ff.lib``
      - The same at FF (0.77 V, 0 C).
@@ -71,7 +75,10 @@ Hand-off views
      - ``sibia_nr.sdc``
      - The functional constraints as read on the final design with
        propagated clocks, written back out, so that the reference register of
-       each port budget is resolved to a pin.
+       each port budget is resolved to a pin. They are written at the grade's
+       800 ps period and crossing bound. For the 1.1 GHz part, read
+       ``constraints/func.sdc`` with ``CORE_PERIOD`` and ``CROSSING_BOUND``
+       set to 909 in the environment, as its sign-off does.
    * - M7 track report
      - ``m7_tracks.rpt``
      - The check of the final DEF for shapes on reserved M7 tracks (section
@@ -82,8 +89,9 @@ every whole sign-off run compares them with the ones that it has just built.
 ``make read_views`` reads all of the views back as a top would: the LEF with
 the kit's technology LEF, the netlist linked against the kit's cells and the
 memories with the SPEF and the SDC on it, and each Liberty model in a top
-that holds one block against the port budgets (runs views-01 and, for
-release 1.1, release-1.1).
+that holds one block against the port budgets at the flow's 800 ps (run
+views-01 made it; version 1.2's read-back was run on the build of grade-02,
+whose layout and views equal those of signoff-05).
 
 After detailed routing, a timing-repair stage extracts the routed DEF as above
 and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
@@ -91,9 +99,10 @@ repairs and reroutes only the nets it touches when a corner misses, passes the
 routed design on unchanged when neither does, and stops the build on any miss
 left after repair. The final design and every view come from that stage, and
 the SPEF is the one it extracted and judged. It judges hold from an ideal
-edge at the data pins, as the flow repairs it. On the routed design of
-release-1.1 it found no miss (setup at SS +51.75 ps, hold at FF +5.31 ps), so
-it passed that design on unchanged (runs eco-01 and order-01).
+edge at the data pins, as the flow repairs it, and setup at the period that
+the flow is built for, 800 ps. On the routed design of version 1.2 it found
+no miss (setup at SS +30.19 ps, hold at FF +5.47 ps), so it passed that
+design on unchanged (runs eco-01 and grade-02).
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
@@ -124,7 +133,8 @@ Core       297.216      196.560      58,421        1.728 west and east, 2.16 sou
 =========  ===========  ===========  ============  ===============================
 
 The signal pins, counted by edge and layer in the PINS section of the routed
-DEF of release-1.1 (the same as in release 1.0), are:
+DEF of release-1.1, are as below. They are the same in releases 1.0 and 1.2,
+whose floorplan places every pin where the released LEF has it:
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +196,7 @@ Keep-out
 The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
 the reserved M7 tracks. The table below is derived from the LEF, from the
 floorplan script and from the special nets of the routed DEF of release-1.0,
-unchanged in release-1.1. It
+unchanged in releases 1.1 and 1.2. It
 gives what the block has at and over its edges and what you must leave there.
 
 .. list-table::
@@ -228,69 +238,88 @@ the block has proved. DRC of the block ran inside its own outline only.
 Clocks
 ------
 
-========  ======  ================  ======  ==============================
-Pin       Edge    Period            Domain  Use
-========  ======  ================  ======  ==============================
-``clk``   North   909 ps (1.1 GHz)  Core    Pipeline, registers and tables
-``pclk``  South   5 ns (200 MHz)    APB     APB interface only
-========  ======  ================  ======  ==============================
+========  ======  ==========================  ======  ==============================
+Pin       Edge    Period                      Domain  Use
+========  ======  ==========================  ======  ==============================
+``clk``   North   909 ps (1.1 GHz), or        Core    Pipeline, registers and tables
+                  800 ps (1.25 GHz grade)
+``pclk``  South   5 ns (200 MHz)              APB     APB interface only
+========  ======  ==========================  ======  ==============================
 
 The two clocks are asynchronous. Every crossing between them passes a two-flop
 synchronizer or a register that one holds stable, and the block's constraints
-bound each crossing at one core period (909 ps) and drop its hold check. In
-flat timing at the top, keep these bounds from the SDC view. Do not declare
-the two clocks as asynchronous clock groups, which would remove them.
+bound each crossing at one core period (909 ps, or 800 ps in the grade) and
+drop its hold check. In flat timing at the top, keep these bounds from the SDC
+view. Do not declare the two clocks as asynchronous clock groups, which would
+remove them.
 
-Insertion delay from the pin to the registers, at the rising edge:
+Insertion delay from the pin to the registers, at the rising edge. The same
+layout serves both grades, so the figures hold for both:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 22 22 20 20
+   :widths: 8 8 16 16 22 15 15
 
    * - Clock
      - Corner
-     - Port registers, mean (ps), clock report of release-1.1
-     - All registers, least to largest (ps), clock report of release-1.1
+     - Port registers, mean (ps)
+     - Release 1.1 (ps)
+     - All registers, least to largest (ps)
      - Liberty model, min clock tree path (ps)
      - Liberty model, max clock tree path (ps)
    * - ``clk``
      - SS
+     - 290.0
      - 267.9
-     - 255.5 to 287.3
-     - 241.0
-     - 290.4
+     - 283.9 to 306.9
+     - 270.5
+     - 314.1
    * - ``clk``
      - FF
+     - 181.9
      - 169.4
-     - 159.0 to 177.4
-     - 152.4
-     - 182.1
+     - 175.3 to 190.7
+     - 168.8
+     - 196.6
    * - ``pclk``
      - SS
+     - 98.5
      - 62.9
-     - 60.1 to 64.0
-     - 51.9
-     - 59.0
+     - 97.9 to 99.2
+     - 71.4
+     - 77.7
    * - ``pclk``
      - FF
+     - 59.5
      - 37.2
-     - 36.2 to 38.1
-     - 33.1
-     - 36.7
+     - 58.4 to 60.2
+     - 48.2
+     - 52.9
 
-The clock report takes each latency midway between early and late, with the
-derates. The ``clk`` pin loads your tree with
-2.46 fF (2.91 fF in the FF model) and ``pclk`` with
-2.66 fF (3.12 fF in the FF model).
+The port registers and all registers are from the clock report of
+signoff-05, the Liberty figures from the models read back in a top at 20 ps
+of input slew (``make read_views``). The clock report takes each latency
+midway between early and late, with the derates. The ``clk`` pin loads your
+tree with 2.46 fF (2.91 fF in the FF model), as in release 1.1, and ``pclk``
+with 7.85 fF (8.31 fF in the FF model), against 2.66 fF in release 1.1.
+
+**The insertion delay moved.** The tree of release 1.2 reaches the ``clk``
+port registers 22.1 ps later at SS and 12.5 ps later at FF than release 1.1's,
+and the ``pclk`` port registers 35.6 and 22.3 ps later (run grade-02 gives
+the cause). A top balanced to release 1.1 must be rebalanced to the figures
+above before it takes release 1.2: left as it was, its registers that
+capture the block's outputs would see the data 12.5 ps later at FF than
+they were balanced for, which costs setup, and the block's input port
+registers would capture 12.5 ps later, which costs the top's hold margin at
+the block's inputs.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. Balance the top's registers that face a port
 against that arrival: your clock must reach them one insertion delay after it
 reaches the block's pin, at SS and at FF alike. A clock tree builder at the
 top can take the clock-tree-path arcs of the Liberty models as the pin's own
-latency. Inside the block, the port registers of ``clk`` lie within 9.6 ps of
-the registers' mean at SS and 5.8 ps at FF, and release-1.1 measured 31.9 ps of
-clock skew and 9.8 ps at the port registers.
+latency. Inside the block, the port registers of ``clk`` lie within 7.9 ps of
+the registers' mean at SS and 2.8 ps at FF, and no useful skew is used.
 
 The two blocks share no path, so each one is balanced only against the top
 logic that it talks to. ``clk`` and ``pclk`` need no balancing against each
@@ -357,7 +386,7 @@ The outside share of each path, in functional mode:
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
      - in
      - ``clk``
-     - 364 ps of 909
+     - 364 ps of 909, or of 800
      - 0
    * - ``s_axis_tready``
      - out
@@ -367,7 +396,7 @@ The outside share of each path, in functional mode:
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
      - out
      - ``clk``
-     - 409 ps of 909
+     - 409 ps of 909, or of 800
      - 0
    * - ``m_axis_tready``
      - in
@@ -401,7 +430,9 @@ The outside share of each path, in functional mode:
      - 364 ps
      - 0
 
-Each budget counts from the mean clock arrival at the port registers, with a
+The outside shares are the same in both grades, because they are set by the
+wires to the neighbouring stages, so the grade leaves 109 ps less inside the
+block. Each budget counts from the mean clock arrival at the port registers, with a
 ``BUFx2_ASAP7_75t_L`` driving every input and 10 fF on every output. The
 block was signed off with these drivers and loads, 27 ps of setup and 8 ps of
 hold uncertainty and 5% OCV. The Liberty models leave the drivers out, so your
@@ -425,8 +456,8 @@ Scan
 The 28,970 flops are scan flops in eight chains balanced to within one flop.
 The chains are stitched by location after placement (run scan-01) and linked
 again once the clock tree is built, in the order of the tree's leaves, so
-that 27,875 of the 28,963 links join two flops on the same clock leaf (run
-order-01). Each chain but chain 7 starts on a leaf whose clock arrival is
+that 27,838 of the 28,963 links join two flops on the same clock leaf (run
+order-01 made the order stage; the figure is release 1.2's). Each chain but chain 7 starts on a leaf whose clock arrival is
 near the mean. The chain map of the final netlist is
 ``build/pnr/order/chains.txt``:
 
@@ -443,7 +474,7 @@ Chain   In               Out               Length and clock                Outpu
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in release-1.1
+3,622 shift cycles. The shift simulation of the final netlist in signoff-05
 moved 29,494 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
@@ -453,7 +484,7 @@ one shift clock. Chain 7
 passes from the APB flops to the core flops through a lockup latch
 (``DLLx1``, instance ``scan_lockup``) on ``pclk``, placed after the last APB
 flop. It is transparent while ``pclk`` is low, so it holds the last APB bit
-for half a shift period, and the core clock, whose tree is about 200 ps
+for half a shift period, and the core clock, whose tree is about 195 ps
 longer at SS, cannot race it.
 
 Hold ``scan_en`` at 0 in functional use. It should change only between shift
@@ -466,8 +497,11 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In release-1.1 shift mode had +201.2 ps of setup
-slack at SS and +5.3 ps of hold slack at FF.
+are those of functional mode. In signoff-05 shift mode had +188.8 ps of setup
+slack at SS in the 1.1 GHz configuration and +79.8 ps in the grade, whose
+crossing bound is 800 ps (the worst shift path is the APB request word into
+the core's read data, which both modes bound at one core period), and +6.4 ps
+of hold slack at FF in both.
 
 Power
 -----
@@ -483,28 +517,31 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of release-1.1 ran the testbench's sustained workload on the
-final netlist with extracted wires at the 909 ps period, with the kit's
-typical libraries at 0.7 V and 25 C. The static drop was analysed at that
-power with ideal supplies on the M9 pins (VDD over its 27, VSS over its 28),
-so it is the block's own drop from its pins to its cells. The M8 edge pins
-were not supplies in that analysis, and no drop was analysed at SS or FF.
+The power check of signoff-05 ran the testbench's sustained workload on the
+final netlist with extracted wires, once at each configuration's period (909
+and 800 ps), with the kit's typical libraries at 0.7 V and 25 C. The static
+drop was analysed at that power, with each configuration's stated memory
+power, and with ideal supplies on the M9 pins (VDD over its 27, VSS over its
+28), so it is the block's own drop from its pins to its cells. The M8 edge
+pins were not supplies in that analysis, and no drop was analysed at SS or FF.
 
-=================================  ============================  =================
-Figure                             Value                         Run
-=================================  ============================  =================
-Power at the workload              118.7 mW at 0.7 V             release-1.1
-Of it in the memories              67.1 mW                       release-1.1
-Mean supply current                170 mA (118.7 mW at 0.7 V)    from release-1.1
-Static drop, VDD                   1.54% (10.8 mV)               release-1.1
-Static drop, VSS                   0.98% (6.8 mV)                release-1.1
-=================================  ============================  =================
+=================================  ========================  ========================
+Figure                             1.1 GHz, 909 ps           1.25 GHz grade, 800 ps
+=================================  ========================  ========================
+Power at the workload              117.1 mW at 0.7 V         132.5 mW at 0.7 V
+Of it in the memories              67.1 mW                   76.1 mW
+Of it leakage                      1.47 mW                   1.47 mW
+Mean supply current                167 mA                    189 mA
+Static drop, VDD                   1.54% (10.8 mV)           1.75% (12.3 mV)
+Static drop, VSS                   1.21% (8.5 mV)            1.38% (9.7 mV)
+=================================  ========================  ========================
 
-The drop at the top adds to the block's. The block uses 1.54% on VDD and 0.98%
-on VSS. If the top holds the drop from its supply to the block's cells to the
-same 2% per rail (14.0 mV at 0.7 V), its own grid may drop at most 0.46%
-(3.2 mV) on VDD and 1.02% (7.2 mV) on VSS at the M9 pins of each instance. The power, the current and the drop rest on the memories'
-stated power and are estimates.
+The drop at the top adds to the block's. If the top holds the drop from its
+supply to the block's cells to the same 2% per rail (14.0 mV at 0.7 V), its
+own grid may drop at most 0.25% (1.7 mV) on VDD and 0.62% (4.3 mV) on VSS at the M9
+pins of each instance of the grade, and 0.46% (3.2 mV) and 0.79% (5.5 mV)
+for the 1.1 GHz part. The power, the current and the drop rest on the
+memories' stated power and are estimates.
 
 M7 reservation
 --------------
@@ -536,18 +573,18 @@ edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
 its open tracks fall on the tracks of your buses.
 
 The track report states the reservation and what the block has on M7. That
-of the design of release-1.1 reads::
+of the design of version 1.2 reads::
 
     M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
     Reserved: every 3rd track from the west edge, 1566 tracks at x = 0.144 + 0.192 n um
     Routing blockages on reserved tracks: 1566 of 1566
     M7 clock patches: 2, 0.064 um long
-    M7 clock vias: 5669, 306.126 um long
-    M7 clock wires: 3571, 16604.896 um long
-    M7 signal patches: 18, 0.588 um long
-    M7 signal vias: 7902, 426.708 um long
-    M7 signal wires: 4438, 31488.000 um long
+    M7 clock vias: 5759, 310.986 um long
+    M7 clock wires: 3628, 16654.144 um long
+    M7 signal patches: 25, 0.806 um long
+    M7 signal vias: 11307, 610.578 um long
+    M7 signal wires: 6611, 38951.840 um long
     M7 supply vias: 57450, 3102.300 um long
     M7 supply wires: 9575, 2049.050 um long
     Shapes on reserved tracks: none
@@ -563,8 +600,8 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of release-1.1 passed. These points passed with little margin, or
-were checked only in part:
+Every check of signoff-05 passed in both configurations. These points passed
+with little margin, were checked only in part, or are left open:
 
 .. list-table::
    :header-rows: 1
@@ -573,13 +610,24 @@ were checked only in part:
    * - Point
      - Figure
      - What it means at the top
+   * - Release bars
+     - Version 1.2 was signed off in a whole run that wrote the record. The
+       run with the release bars, which plants the nine faults of the
+       project's checks, has not been made for 1.2.
+     - Take version 1.2 as signed off, and expect the release run before it
+       is tagged as a release.
+   * - Clock insertion
+     - The ``clk`` port registers are clocked 22.1 ps later at SS and 12.5 ps
+       later at FF than in release 1.1, and the ``pclk`` ones 35.6 and
+       22.3 ps later (section Clocks).
+     - Rebalance the top's port registers to the new figures before taking
+       version 1.2.
    * - Hold at FF
-     - +5.3 ps worst (release-1.1), on a scan link inside the inverse
-       transform (``word[95]`` to ``word[198]``), in both modes. Every input
-       port keeps +7.6 ps or more with the specified ``BUFx2_ASAP7_75t_L``
-       driver and +6.7 ps or more with an ideal edge at the pin
-       (``runs/port_hold.txt``; release 1.0 read -1.6 ps at ``scan_in[0]``
-       with an ideal edge).
+     - +6.4 ps worst, on a scan link inside the inverse transform
+       (``word[246]`` to ``word[249]``), in both modes and both
+       configurations. Every input port keeps +7.7 ps or more with the
+       specified ``BUFx2_ASAP7_75t_L`` driver and +7.0 ps or more with an
+       ideal edge at the pin (``runs/port_hold.txt``).
      - No pin needs hold delay from the top, whatever drives it. The budgets
        allow each input to change from the moment the clock reaches the port
        registers.
@@ -589,22 +637,21 @@ were checked only in part:
        differed by 2.7 ps (run eco-01): 2.0 ps from the parasitics, 0.5 ps
        from loading both corners in one session and 0.2 ps between timers.
      - Time the block flat with its SPEF at FF, and check hold inside it
-       again, before you rely on the 5.3 ps.
+       again, before you rely on the 6.4 ps.
    * - Memories
      - Typical-only timing views, derated 10%, and stated power
      - The memory paths, the power, the current and the drop are estimates.
    * - DRC
      - Run on 131 of the 651 windows of 10 um that the sign-off command
-       draws. 0 markers in judged rules, 63,395 in 13 rules that stock blocks
+       draws. 0 markers in judged rules, 65,369 in 13 rules that stock blocks
        break too.
      - The rest of the block, the abutment with the top and the memories,
        empty in the GDS, are unchecked.
    * - Equivalence
      - The project's equivalence job treats unknowns of the RTL as
-       don't-care. The sign-off's own check proved all but 6 of 88,422
-       compare points (bits of ``add_product_even`` and ``add_product_odd``
-       in aggregation lane 0 and others) and held those over 64 random runs
-       of 20,000 cycles, with ``scan_en`` at 0 and the scan outputs left out.
+       don't-care. The sign-off's own check proved every output, register
+       and macro input of the final netlist equal to the RTL, with
+       ``scan_en`` at 0 and the scan outputs left out.
      - Where the RTL holds an unknown, for example in a datapath register or
        table entry that has no reset and has not been written, the netlist
        may hold any value. Compare RTL and netlist simulations at the top only
@@ -619,9 +666,10 @@ were checked only in part:
    * - Views
      - The Liberty models give the clock insertion only as clock tree paths
        on the clock pins, and one range for all of a clock's registers. Read
-       back in a top, the FF model left +7.2 ps of hold at the ports and the
-       SS model +59.9 ps of setup (``make read_views`` on release-1.1's
-       build).
+       back in a top at 800 ps, the SS model left +46.5 ps of setup at the
+       ports and the FF model +0.1 ps of hold, at ``apb_paddr[9]`` (release
+       1.1: +59.9 and +7.2 ps), where the block's own port hold check gives
+       +7.0 ps with an ideal edge.
      - Propagate your clocks into the block, and check the models against
        flat timing of the netlist and SPEF at both corners before you close
-       the top on them.
+       the top on them, the APB inputs' hold at FF above all.

@@ -34,6 +34,78 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins held off the tree"
 
+# Put each pclk synchronizer's first stage beside its second.
+# Placement draws a first stage towards the core logic that drives it, and the
+# core reset's synchronizer then sat 117 um from the APB registers, which
+# pulled pclk's root buffer and the pin's wire with it. The crossing into the
+# first stage is bounded at one core period, so the long wire belongs there.
+set pclk_net [[$block findBTerm pclk] getNet]
+set first_stages {}
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} {
+    if {[[$inst findITerm CLK] getNet] eq $pclk_net} {
+      dict set first_stages $prefix $inst
+    }
+  } elseif {[regexp {^(.*)\.(q|reset)\$} [$inst getName] -> prefix]} {
+    dict set second_stages $prefix $inst
+  }
+}
+set moved 0
+dict for {prefix first} $first_stages {
+  if {![dict exists $second_stages $prefix]} {
+    error "cts: no second stage for [$first getName]"
+  }
+  set second [dict get $second_stages $prefix]
+  lassign [$second getLocation] x y
+  $first setLocation $x [expr {$y + [[$second getMaster] getHeight]}]
+  incr moved
+}
+puts "cts: $moved pclk synchronizer first stages beside their second"
+
+# Size the clock gates of small register groups to drive them directly.
+# The 128 gates of the shrink tables clock 8 or 12 registers each; as ICGx1
+# each needs a buffer below it, and their branches in the south-east corner
+# are the tree's deepest.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr registers
+    }
+  }
+  if {$registers <= 16} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "cts: $sized clock gates of 16 registers or fewer sized to ICGx4"
+
+# Put each clock gate at the centre of the registers that it clocks
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  $inst setLocation [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]
+}
+detailed_placement
+
 # Build one balanced tree per clock from BUFx12 cells, skew bounded.
 # The tree is built without regard to the data paths: the short shift paths
 # between the chains' flops otherwise draw it into delaying whole branches

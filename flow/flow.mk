@@ -257,19 +257,33 @@ handoff: final views
 	ls -l $(HANDOFF_DIR)
 
 # Read the hand-off views back as a top would: the abstract, the netlist, the
-# SPEF and the SDC in one session, and each Liberty model in a top of its own
+# SPEF and the SDC in one session, and each Liberty model in a top of its own,
+# at both grades' periods. Each model's port paths are then set beside the
+# final netlist's with its SPEF, timed flat in the same top.
 READ_VIEWS_DIR = $(HANDOFF_DIR)/read_views
+READ_VIEWS_PERIODS = 909 800
+FLAT_THREADS = 4
 
 .PHONY: read_views
-read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl flow/kit_views.tcl
+read_views: handoff flow/read_views.tcl flow/read_liberty_view.tcl flow/top_budgets.tcl flow/kit_views.tcl scripts/flat_ports.tcl
 	mkdir -p $(READ_VIEWS_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$(READ_VIEWS_DIR) $(PNR) flow/read_views.tcl \
 	  > $(READ_VIEWS_DIR)/views.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/views.log; exit 1; }
 	grep '^read views: ' $(READ_VIEWS_DIR)/views.log
-	for corner in ss ff; do \
-	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$(READ_VIEWS_DIR) $(PNR) flow/read_liberty_view.tcl \
-	    > $(READ_VIEWS_DIR)/liberty_$$corner.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/liberty_$$corner.log; exit 1; }; \
-	  grep '^read views: ' $(READ_VIEWS_DIR)/liberty_$$corner.log; \
+	for period in $(READ_VIEWS_PERIODS); do \
+	  for corner in ss ff; do \
+	    work=$(READ_VIEWS_DIR)/$$period; \
+	    mkdir -p $$work; \
+	    echo "read_views: $$corner model at $$period ps"; \
+	    CORE_PERIOD=$$period VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$$work \
+	      $(PNR) flow/read_liberty_view.tcl > $$work/liberty_$$corner.log 2>&1 || \
+	      { tail -n 20 $$work/liberty_$$corner.log; exit 1; }; \
+	    grep '^read views: ' $$work/liberty_$$corner.log; \
+	    CORE_PERIOD=$$period FLAT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) READ_VIEWS_DIR=$$work THREADS=$(FLAT_THREADS) \
+	      $(PNR) scripts/flat_ports.tcl > $$work/flat_$$corner.log 2>&1 || \
+	      { tail -n 20 $$work/flat_$$corner.log; exit 1; }; \
+	    grep '^flat ports: ' $$work/flat_$$corner.log; \
+	  done; \
 	done
 
 layout_picture_routed: $(PNR_DIR)/final.def

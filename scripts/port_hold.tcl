@@ -147,7 +147,7 @@ puts "port_hold: [llength $rows] rows written to $table_file"
 # Show the worst hold paths of this case
 set ranked [lsort -real -index 1 [lsearch -all -inline -not -index 1 \
   [lsearch -all -inline -not -glob -index 0 $rows scan_en:*] -]]
-foreach row [lrange $ranked 0 2] {
+foreach row [lrange $ranked 0 4] {
   report_checks -from [get_ports [lindex $row 0]] -path_delay min -fields {slew cap input_pins} -digits 2
 }
 if {$driver eq "specified"} {

@@ -275,6 +275,26 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0
      - 20,132 (44.5% util.)
+   * - `tree-01`_
+     - 2026-12-22
+     - clock tree attempts on 5aa5b5a's placed design; three taken to the
+       final design, the guide and the sized table gates kept
+     - +30.9 (800 ps)
+     - 0
+     - +4.3
+     - 0
+     - 0 (router)
+     - 20,739 with taps (45.2% util.)
+   * - `apb-01`_
+     - 2026-12-22
+     - the Liberty models read back and the final netlist timed flat in one
+       top, at both periods; read-back fixed
+     - n/a
+     - n/a
+     - +6.84 model, +7.18 flat at the APB inputs
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -302,3 +322,5 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _grade-01: grade-01.rst
 .. _grade-02: grade-02.rst
 .. _signoff-05: signoff-05.rst
+.. _tree-01: tree-01.rst
+.. _apb-01: apb-01.rst

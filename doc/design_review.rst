@@ -10,7 +10,11 @@ added findings 14 to 18. The plan for release 1.1, which reorders the scan
 chains along the clock tree and lowers the hold repair margins in the same
 outline, was read the same way and added findings 19 to 21. The plan for
 release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
-1.1 GHz part, added findings 22 to 28.
+1.1 GHz part, added findings 22 to 28. The plan for completing release 1.2,
+which rebuilds the clock trees, settles the FF model's hold at the APB inputs
+and runs the release bars, added findings 29 to 33. Findings 29 and 32 were
+inferred from scripts and figures and have since been measured; their rows
+give the measurement.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +249,62 @@ release 1.2, a 1.25 GHz speed grade signed off on the same layout as the
      - The grade has its own description (``design_1g25.json``) with
        ``clk`` at 800 ps.
      - The grade's bench, power and drop checks in run signoff-05
+   * - 29
+     - The read-back put the ``BUFx2`` driver on every input, ``pclk``
+       included, but launched the top's registers at the model's clock tree
+       path from the ideal edge, so only the capture side carried the driver
+       into the larger ``pclk`` pin. Flat timing set up the same way would
+       keep that offset and call for hold buffers that the block does not
+       need.
+     - Serious
+     - Measured on 5aa5b5a: the driver took 10.6 ps at FF and made the
+       +0.08 ps at ``apb_paddr[9]``, where flat timing gives +14.67 ps and
+       the block +7.03 ps with an ideal edge. The read-back and
+       ``scripts/flat_ports.tcl`` now clock the top's registers from the
+       driven clock pin plus the stated insertion, with the driver on clock
+       and data pins alike and the top's own 5% derates. Flat timing agrees
+       with the block, so the layout takes no hold repair.
+     - Run apb-01, ``make read_views`` at both periods
+   * - 30
+     - Telling the builder the gated subtrees' delays would stop it padding
+       the rest, but leave the registers under the 75 deeper gates about
+       22 ps late at SS, against +30.4 ps of setup at 800 ps and +6.4 ps of
+       hold at FF.
+     - Serious
+     - No latency is given to any branch. Both attempts leave the builder to
+       balance every branch, and the kept tree's port registers lie within
+       7.6 ps of the registers' mean at SS and 3.0 ps at FF.
+     - Run tree-01 (setup by unit at the tree stage, the clock report)
+   * - 31
+     - The builder's figures differ from the final clock report by several
+       ps, against a 3 ps window, and hold buffers and clock power come only
+       from a whole sign-off.
+     - Serious
+     - Trees were shortlisted at the tree stage against 5aa5b5a's builder
+       figures, and three went through the final stage, where the clock
+       report, the port hold check, the repair gate at 800 ps, timing at
+       909 ps on the same extraction and the hold buffers by class judged
+       them. Only the kept tree was signed off.
+     - Run tree-01
+   * - 32
+     - Part of ``pclk``'s growth is the port driver into its 7.8 fF pin, not
+       tree depth, and the notes gave the insertion with the driver while the
+       model gives it without.
+     - Serious
+     - Measured: the driver into the pin took 16.6 of the 35.6 ps added at
+       SS and 9.1 of the 22.3 ps at FF. The pin drove a root buffer pulled
+       50 um north by one synchronizer flop 117 um from the rest. The flow
+       now keeps a ``pclk`` synchronizer's first stage beside its second, so
+       the pin's wire is 0.5 fF and its capacitance 3.0 fF in the FF model.
+       The notes give each insertion with and without the driver.
+     - Runs tree-01 and signoff-06, the models read back
+   * - 33
+     - Deciding the APB figure before the tree, a partial record, or a
+       model fix that changes ``views/`` without a renewal would each show
+       only at the end of a four-hour release run.
+     - Serious
+     - The tree came first (tree-01), then the APB decision on it (apb-01),
+       then the views and notes, committed, then one whole ``--record`` run
+       of both configurations (signoff-06), and the release run last, from a
+       clean checkout in a session of its own.
+     - Runs signoff-06 and release-1.2

@@ -207,6 +207,36 @@ share whose clock arrival is nearest the mean, so its port sees a typical
 clock. The stage writes ``build/pnr/order/chains.txt``, which the shift
 simulation of the final netlist reads.
 
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds one balanced tree for each clock from
+``BUFx12f`` and ``BUFx12`` cells, with a skew bound of 35 ps, and without
+regard to the data paths, because the short shift paths between neighbouring
+scan flops would otherwise draw the builder into delaying whole branches. The
+builder copies no clock gate. Every branch, gated or not, is balanced to the
+same arrival, and no branch is given a latency of its own, so no useful skew
+is used. The memories' clock pins are taken off the tree while it is built
+and hung on buffers of their own beside the nearest leaf buffer, so that
+they are clocked at the registers' depth.
+
+Three steps come first, each from a measured cause (run tree-01):
+
+* A ``pclk`` synchronizer's first stage that placement put more than 20 um
+  from its second stage is moved beside it. The core reset's synchronizer on
+  the APB side sat 117 um from the other ``pclk`` registers, which pulled the
+  root buffer and 50 um of wire onto the ``pclk`` pin.
+* A clock gate of 16 registers or fewer is sized to ``ICGx4``, which drives
+  them without a buffer. These are the shrink tables' 128 gates in the
+  south-east corner, 8 or 12 registers each.
+* Each clock gate is placed at the centre of the registers that it clocks.
+
+``clk`` then reaches its port registers after 285.0 ps at SS and 177.4 ps
+at FF, and ``pclk`` after 58.3 and 34.5 ps, the port driver included. The
+builder's result moves by up to 30 ps with inputs that have no physical
+bearing on the tree, so the tree is judged on the final design, not by the
+builder's own figures.
+
 Checks
 ------
 

@@ -97,3 +97,6 @@ set channel [open $report_file w]
 puts $channel [join $lines "\n"]
 close $channel
 puts "clock depth: [expr {[llength $lines] - 1}] cells written to $report_file"
+
+# Report power with the timer's default activity, for its clock network group
+report_power -digits 3

@@ -305,6 +305,8 @@ give the measurement.
      - Serious
      - The tree came first (tree-01), then the APB decision on it (apb-01),
        then the views and notes, committed, then one whole ``--record`` run
-       of both configurations (signoff-06), and the release run last, from a
-       clean checkout in a session of its own.
-     - Runs signoff-06 and release-1.2
+       of both configurations, and the release run last, from a clean
+       checkout in a session of its own. The first record run (signoff-06)
+       lost its grade half to a machine stop; the record run and the release
+       run are still to be made, so this row is open.
+     - Open: the record run and release-1.2, not yet made

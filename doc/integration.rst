@@ -12,17 +12,21 @@ edge. What the block does at its ports and registers is specified in
 *Sibia-NR interface*. These notes give what you need to place, connect, time
 and power each instance.
 
-These notes describe version 1.2 of the block, signed off by a whole run
-from a clean checkout (run signoff-05) in both configurations:
-``sibia_nr`` at 1.1 GHz (909 ps) and ``sibia_nr_1g25`` at 1.25 GHz (800 ps).
-That run wrote the sign-off record, and the run with the release bars, which
-must follow in a run of its own, has not been made yet. Version 1.2 replaces
-release 1.1 (commit 53b6ed0, run release-1.1) in place. The RTL,
-the outline, the pins, the supply pins and the M7 reservation are those of
-1.1, and the LEF is the same file. The layout is built anew for 800 ps, so the
-netlist, the SPEF, the Liberty models and the clock insertion delay change:
-rebalance the top's port registers to the insertion delays of section Clocks.
-Every figure below is from signoff-05 unless another run is named.
+These notes describe version 1.2 of the block with its rebuilt clock trees
+(run tree-01, commit b486a58). A whole run from a clean checkout at that
+commit (run signoff-06) ended in SIGNOFF PASS for ``sibia_nr`` at 1.1 GHz
+(909 ps); its second configuration, ``sibia_nr_1g25`` at 1.25 GHz (800 ps),
+was cut off when the machine stopped, so the record in runs/ still holds
+signoff-05's figures of the previous tree, and the grade's sign-off on this
+tree, the record run and the run with the release bars are still to be
+made. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
+place. The RTL, the outline, the pins, the supply pins and the M7
+reservation are those of 1.1, and the LEF is the same file. The layout is
+built anew for 800 ps, so the netlist, the SPEF, the Liberty models and the
+clock insertion delays change: rebalance the top's port registers to the
+insertion delays of section Clocks. Every figure below is from signoff-06's
+``sibia_nr`` configuration, or from the runs named beside it; figures at
+800 ps that no sign-off of this tree has made come from signoff-05 and say so.
 
 Hand-off views
 --------------
@@ -89,9 +93,28 @@ every whole sign-off run compares them with the ones that it has just built.
 ``make read_views`` reads all of the views back as a top would: the LEF with
 the kit's technology LEF, the netlist linked against the kit's cells and the
 memories with the SPEF and the SDC on it, and each Liberty model in a top
-that holds one block against the port budgets at the flow's 800 ps (run
-views-01 made it; version 1.2's read-back was run on the build of grade-02,
-whose layout and views equal those of signoff-05).
+that holds one block against the port budgets, at 909 and at 800 ps. That top
+drives every input with ``BUFx2_ASAP7_75t_L``, the clocks included, carries
+its own 5% derates, and clocks its registers from the driven clock pin plus
+the model's clock tree path. The same top is then timed flat, with the final
+netlist and its SPEF on the instance, and every port's worst hold and setup
+are set beside the model's (run apb-01):
+
+=======================================  ==============  ==============
+Model less flat timing, largest (ps)     SS              FF
+=======================================  ==============  ==============
+Worst hold of each input                 -0.49           -0.52
+Worst setup of each output               +1.19           -0.32
+Worst hold of each output                +3.05           +1.94
+=======================================  ==============  ==============
+
+So you can close the top on the models at the inputs to within 0.5 ps. At
+SS the models read the outputs' setup up to 1.2 ps better than flat timing,
+and the outputs' hold up to 3 ps better, so leave that much on the paths
+from the block's outputs, or time them flat. The models' arcs from the clock
+pins to the outputs carry no OCV derate of their own: apply your 5% derates
+to the block's instance, as to any cell, or the outputs read 13 to 26 ps
+better than they are.
 
 After detailed routing, a timing-repair stage extracts the routed DEF as above
 and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
@@ -101,8 +124,8 @@ left after repair. The final design and every view come from that stage, and
 the SPEF is the one it extracted and judged. It judges hold from an ideal
 edge at the data pins, as the flow repairs it, and setup at the period that
 the flow is built for, 800 ps. On the routed design of version 1.2 it found
-no miss (setup at SS +30.19 ps, hold at FF +5.47 ps), so it passed that
-design on unchanged (runs eco-01 and grade-02).
+no miss (setup at SS +30.88 ps, hold at FF +4.29 ps), so it passed that
+design on unchanged (runs eco-01 and signoff-06).
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
@@ -254,72 +277,85 @@ view. Do not declare the two clocks as asynchronous clock groups, which would
 remove them.
 
 Insertion delay from the pin to the registers, at the rising edge. The same
-layout serves both grades, so the figures hold for both:
+layout serves both grades, so the figures hold for both. The port driver is
+the ``BUFx2_ASAP7_75t_L`` of the port budgets, driving the pin's load, and its
+share is the clock's arrival at the first cell behind the pin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 16 16 22 15 15
+   :widths: 8 7 14 13 15 13 16 14
 
    * - Clock
      - Corner
-     - Port registers, mean (ps)
-     - Release 1.1 (ps)
+     - Port registers, mean, with the driver (ps)
+     - Of it, the port driver (ps)
+     - Port registers, without the driver (ps)
+     - Release 1.1, with the driver (ps)
      - All registers, least to largest (ps)
-     - Liberty model, min clock tree path (ps)
-     - Liberty model, max clock tree path (ps)
+     - Liberty model, clock tree path (ps)
    * - ``clk``
      - SS
-     - 290.0
+     - 285.0
+     - 6.9
+     - 278.1
      - 267.9
-     - 283.9 to 306.9
-     - 270.5
-     - 314.1
+     - 273.5 to 302.0
+     - 258.7 to 304.3
    * - ``clk``
      - FF
-     - 181.9
+     - 177.4
+     - 4.0
+     - 173.4
      - 169.4
-     - 175.3 to 190.7
-     - 168.8
-     - 196.6
+     - 170.3 to 185.5
+     - 163.8 to 190.9
    * - ``pclk``
      - SS
-     - 98.5
+     - 58.3
+     - 6.8
+     - 51.5
      - 62.9
-     - 97.9 to 99.2
-     - 71.4
-     - 77.7
+     - 57.9 to 58.8
+     - 45.1 to 53.9
    * - ``pclk``
      - FF
-     - 59.5
+     - 34.5
+     - 4.0
+     - 30.5
      - 37.2
-     - 58.4 to 60.2
-     - 48.2
-     - 52.9
+     - 33.8 to 35.1
+     - 28.6 to 33.6
 
 The port registers and all registers are from the clock report of
-signoff-05, the Liberty figures from the models read back in a top at 20 ps
-of input slew (``make read_views``). The clock report takes each latency
-midway between early and late, with the derates. The ``clk`` pin loads your
-tree with 2.46 fF (2.91 fF in the FF model), as in release 1.1, and ``pclk``
-with 7.85 fF (8.31 fF in the FF model), against 2.66 fF in release 1.1.
+signoff-06, which takes each latency midway between early and late, with the
+derates and the driver. The driver's share is the arrival at the first cell on
+each pin's net, midway between early and late, in the flat top of ``make
+read_views`` (run apb-01). The Liberty figures are the models' min and max
+clock tree paths at 20 ps of input slew, which leave the driver out. The
+``clk`` pin loads your tree with 2.62 fF (3.08 fF in the FF model), and
+``pclk`` with 2.58 fF (3.04 fF), as in release 1.1.
 
-**The insertion delay moved.** The tree of release 1.2 reaches the ``clk``
-port registers 22.1 ps later at SS and 12.5 ps later at FF than release 1.1's,
-and the ``pclk`` port registers 35.6 and 22.3 ps later (run grade-02 gives
-the cause). A top balanced to release 1.1 must be rebalanced to the figures
-above before it takes release 1.2: left as it was, its registers that
-capture the block's outputs would see the data 12.5 ps later at FF than
-they were balanced for, which costs setup, and the block's input port
-registers would capture 12.5 ps later, which costs the top's hold margin at
-the block's inputs.
+**The insertion delay moved.** The tree of version 1.2 reaches the ``clk``
+port registers 17.1 ps later at SS and 8.0 ps later at FF than release 1.1's,
+and the ``pclk`` port registers 4.6 and 2.7 ps sooner. The ``clk`` tree misses
+the 3 ps that the top was to absorb: the tree builder puts it about 30 ps
+later than release 1.1's on release 1.1's own placement (run tree-01), and no tree
+that was tried came closer. A top balanced to release 1.1 must be rebalanced
+to the figures above before it takes version 1.2. Left as it was, its
+registers that capture the block's outputs would see the data 8.0 ps later
+at FF than they were balanced for, which costs setup, and the block's input
+port registers would capture 8.0 ps later, which costs the top's hold margin
+at the block's inputs.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. Balance the top's registers that face a port
 against that arrival: your clock must reach them one insertion delay after it
-reaches the block's pin, at SS and at FF alike. A clock tree builder at the
-top can take the clock-tree-path arcs of the Liberty models as the pin's own
-latency. Inside the block, the port registers of ``clk`` lie within 7.9 ps of
-the registers' mean at SS and 2.8 ps at FF, and no useful skew is used.
+reaches the block's pin, at SS and at FF alike. Take the insertion without
+the driver if your own tree's arrival at the pin already holds your driver,
+as it does when you balance to the pin. A clock tree builder at the top can
+take the clock-tree-path arcs of the Liberty models as the pin's own latency.
+Inside the block, the port registers of ``clk`` lie within 7.6 ps of the
+registers' mean at SS and 3.0 ps at FF, and no useful skew is used.
 
 The two blocks share no path, so each one is balanced only against the top
 logic that it talks to. ``clk`` and ``pclk`` need no balancing against each
@@ -456,7 +492,7 @@ Scan
 The 28,970 flops are scan flops in eight chains balanced to within one flop.
 The chains are stitched by location after placement (run scan-01) and linked
 again once the clock tree is built, in the order of the tree's leaves, so
-that 27,838 of the 28,963 links join two flops on the same clock leaf (run
+that 27,839 of the 28,963 links join two flops on the same clock leaf (run
 order-01 made the order stage; the figure is release 1.2's). Each chain but chain 7 starts on a leaf whose clock arrival is
 near the mean. The chain map of the final netlist is
 ``build/pnr/order/chains.txt``:
@@ -497,11 +533,12 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In signoff-05 shift mode had +188.8 ps of setup
-slack at SS in the 1.1 GHz configuration and +79.8 ps in the grade, whose
-crossing bound is 800 ps (the worst shift path is the APB request word into
-the core's read data, which both modes bound at one core period), and +6.4 ps
-of hold slack at FF in both.
+are those of functional mode. In signoff-06 shift mode had +179.6 ps of setup
+slack at SS and +6.6 ps of hold slack at FF in the 1.1 GHz configuration. The
+grade, whose crossing bound is 800 ps (the worst shift path is the APB
+request word into the core's read data, which both modes bound at one core
+period), has not been signed off on this tree; on the previous tree
+(signoff-05) it had +79.8 ps of setup and +6.4 ps of hold.
 
 Power
 -----
@@ -600,7 +637,8 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of signoff-05 passed in both configurations. These points passed
+Every check of signoff-06 passed in ``sibia_nr``; the grade's checks passed on
+the previous tree in signoff-05 and have not been run on this one. These points passed
 with little margin, were checked only in part, or are left open:
 
 .. list-table::
@@ -611,15 +649,16 @@ with little margin, were checked only in part, or are left open:
      - Figure
      - What it means at the top
    * - Release bars
-     - Version 1.2 was signed off in a whole run that wrote the record. The
-       run with the release bars, which plants the nine faults of the
-       project's checks, has not been made for 1.2.
-     - Take version 1.2 as signed off, and expect the release run before it
-       is tagged as a release.
+     - On this tree only ``sibia_nr`` has been signed off (signoff-06). The
+       grade's sign-off, the record run of both configurations and the run
+       with the release bars, which plants the nine faults of the project's
+       checks, have not been made.
+     - Take the grade on this tree as not yet signed off, and expect the
+       record and release runs before version 1.2 is tagged.
    * - Clock insertion
-     - The ``clk`` port registers are clocked 22.1 ps later at SS and 12.5 ps
-       later at FF than in release 1.1, and the ``pclk`` ones 35.6 and
-       22.3 ps later (section Clocks).
+     - The ``clk`` port registers are clocked 17.1 ps later at SS and 8.0 ps
+       later at FF than in release 1.1, 3 ps outside the target, and the
+       ``pclk`` ones 4.6 and 2.7 ps sooner (section Clocks, run tree-01).
      - Rebalance the top's port registers to the new figures before taking
        version 1.2.
    * - Hold at FF

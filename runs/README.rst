@@ -295,6 +295,17 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
      - n/a
+   * - `signoff-06`_
+     - 2026-12-22
+     - whole sign-off of tree-01's kept tree with --record at b486a58;
+       SIGNOFF PASS for sibia_nr; the grade cut off by a machine stop, no
+       record kept
+     - +140.1 at 909 ps (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 20,559.6 (45.2% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -324,3 +335,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _signoff-05: signoff-05.rst
 .. _tree-01: tree-01.rst
 .. _apb-01: apb-01.rst
+.. _signoff-06: signoff-06.rst

@@ -307,6 +307,7 @@ give the measurement.
        then the views and notes, committed, then one whole ``--record`` run
        of both configurations, and the release run last, from a clean
        checkout in a session of its own. The first record run (signoff-06)
-       lost its grade half to a machine stop; the record run and the release
-       run are still to be made, so this row is open.
-     - Open: the record run and release-1.2, not yet made
+       lost its grade half to a machine stop; the second (signoff-07) passed
+       both configurations and wrote the record, and the release run is made
+       from the commit that records it.
+     - Run signoff-07; the release run, run release-1.2

@@ -13,20 +13,17 @@ edge. What the block does at its ports and registers is specified in
 and power each instance.
 
 These notes describe version 1.2 of the block with its rebuilt clock trees
-(run tree-01, commit b486a58). A whole run from a clean checkout at that
-commit (run signoff-06) ended in SIGNOFF PASS for ``sibia_nr`` at 1.1 GHz
-(909 ps); its second configuration, ``sibia_nr_1g25`` at 1.25 GHz (800 ps),
-was cut off when the machine stopped, so the record in runs/ still holds
-signoff-05's figures of the previous tree, and the grade's sign-off on this
-tree, the record run and the run with the release bars are still to be
-made. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
+(run tree-01; the flow's inputs are those of commit b486a58). A whole run
+from a clean checkout at commit 1188ea2 (run signoff-07) ended in SIGNOFF
+PASS in both configurations, ``sibia_nr`` at 1.1 GHz (909 ps) and
+``sibia_nr_1g25`` at 1.25 GHz (800 ps), and wrote the record that the run
+with the release bars compares. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
 place. The RTL, the outline, the pins, the supply pins and the M7
 reservation are those of 1.1, and the LEF is the same file. The layout is
 built anew for 800 ps, so the netlist, the SPEF, the Liberty models and the
 clock insertion delays change: rebalance the top's port registers to the
-insertion delays of section Clocks. Every figure below is from signoff-06's
-``sibia_nr`` configuration, or from the runs named beside it; figures at
-800 ps that no sign-off of this tree has made come from signoff-05 and say so.
+insertion delays of section Clocks. Every figure below is from signoff-07,
+in the configuration that it names, or from the runs named beside it.
 
 Hand-off views
 --------------
@@ -125,7 +122,7 @@ the SPEF is the one it extracted and judged. It judges hold from an ideal
 edge at the data pins, as the flow repairs it, and setup at the period that
 the flow is built for, 800 ps. On the routed design of version 1.2 it found
 no miss (setup at SS +30.88 ps, hold at FF +4.29 ps), so it passed that
-design on unchanged (runs eco-01 and signoff-06).
+design on unchanged (runs tree-01 and signoff-07).
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
@@ -327,7 +324,7 @@ share is the clock's arrival at the first cell behind the pin:
      - 28.6 to 33.6
 
 The port registers and all registers are from the clock report of
-signoff-06, which takes each latency midway between early and late, with the
+signoff-07, which takes each latency midway between early and late, with the
 derates and the driver. The driver's share is the arrival at the first cell on
 each pin's net, midway between early and late, in the flat top of ``make
 read_views`` (run apb-01). The Liberty figures are the models' min and max
@@ -486,6 +483,84 @@ synchronizer, and ``scan_in`` reaches the first flop of its chain.
 ``scan_en`` is not registered. It reaches every scan flop and the test enable
 of every clock gate.
 
+Speed grades
+------------
+
+The 1.1 GHz part and the 1.25 GHz grade are one layout, one netlist, one GDS
+and one set of views. They differ only in the core clock's period and in the
+bound on the crossings between ``clk`` and ``pclk``, which both modes'
+constraints take from the environment (``CORE_PERIOD`` and
+``CROSSING_BOUND``, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.1 GHz part
+     - 1.25 GHz grade
+   * - Sign-off configuration
+     - ``sibia_nr`` (``signoff/sibia_nr.toml``)
+     - ``sibia_nr_1g25`` (``signoff/sibia_nr_1g25.toml``)
+   * - ``clk`` period, ``pclk`` period
+     - 909 ps, 5 ns
+     - 800 ps, 5 ns
+   * - Constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` with
+       ``CORE_PERIOD=909`` and ``CROSSING_BOUND=909``
+     - The same files with both at 800, as the hand-off SDC is written
+   * - Crossing bound, both modes
+     - 909 ps
+     - 800 ps
+   * - Outside share of the pixel ports, in and out
+     - 364 and 409 ps
+     - 364 and 409 ps
+   * - Inside share of the pixel ports, in and out, after 27 ps of setup
+       uncertainty
+     - 518 and 473 ps
+     - 409 and 364 ps
+   * - Block setup at SS, hold at FF (signoff-07)
+     - +140.1 and +6.6 ps
+     - +31.1 and +6.6 ps
+   * - Port paths read back through the models: setup at SS, hold at FF
+       (``make read_views``)
+     - +151.1 and +6.8 ps
+     - +42.1 and +6.8 ps
+   * - Minimum ``clk`` period in the SS model
+     - 769.1 ps
+     - 769.1 ps
+   * - Power at the workload, TT, 0.7 V (signoff-07)
+     - 117.4 mW
+     - 132.8 mW
+   * - Memory power for the static drop
+     - 1.5, 2.5 and 4.0 mW
+     - 1.71, 2.85 and 4.55 mW
+
+What the top does for each grade:
+
+* Run ``clk`` at the grade's period and ``pclk`` at 5 ns. Time the block with
+  the grade's constraints: for the 1.1 GHz part read
+  ``constraints/func.sdc`` with both variables at 909, since the hand-off SDC
+  is written at 800 ps and would time the part 109 ps too fast.
+* Keep the port budgets of section Port budgets in both grades. The top's
+  share of each port path is the same number of picoseconds; only the block's
+  share shrinks in the grade.
+* Use the same Liberty models in both grades. Their arcs do not depend on
+  the period. The SS model's ``minimum_period`` arc on ``clk`` is 769.1 ps,
+  set by the block's worst internal path at SS, so a top that runs
+  the model faster than that is flagged by the model itself. At FF it is
+  434.9 ps. On ``pclk`` the arcs are 503.1 and 256.4 ps.
+* Balance the top's port registers to the same insertion delays (section
+  Clocks) in both grades: the layout, and so the tree, is the same.
+* Size the top's grid for the grade's current (section Power): the grade
+  draws about 13% more at the workload, and leaves the top less drop.
+* Shift at 100 MHz in both grades. Only the crossing bound, which both modes
+  share, differs.
+
+The read-back figures are from ``make read_views`` on a build of commit
+1188ea2, whose views equal the committed ones; the ``minimum_period`` arcs
+are those of the committed models.
+
 Scan
 ----
 
@@ -510,7 +585,7 @@ Chain   In               Out               Length and clock                Outpu
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in signoff-05
+3,622 shift cycles. The shift simulation of the final netlist in signoff-07
 moved 29,494 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
@@ -533,12 +608,11 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In signoff-06 shift mode had +179.6 ps of setup
-slack at SS and +6.6 ps of hold slack at FF in the 1.1 GHz configuration. The
-grade, whose crossing bound is 800 ps (the worst shift path is the APB
-request word into the core's read data, which both modes bound at one core
-period), has not been signed off on this tree; on the previous tree
-(signoff-05) it had +79.8 ps of setup and +6.4 ps of hold.
+are those of functional mode. In signoff-07 shift mode had +179.6 ps of setup
+slack at SS and +6.6 ps of hold slack at FF in the 1.1 GHz configuration, and
++70.6 and +6.6 ps in the grade, whose crossing bound is 800 ps: the worst
+shift path is the APB request word into the core's read data, which both
+modes bound at one core period.
 
 Power
 -----
@@ -554,7 +628,7 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of signoff-05 ran the testbench's sustained workload on the
+The power check of signoff-07 ran the testbench's sustained workload on the
 final netlist with extracted wires, once at each configuration's period (909
 and 800 ps), with the kit's typical libraries at 0.7 V and 25 C. The static
 drop was analysed at that power, with each configuration's stated memory
@@ -565,19 +639,20 @@ pins were not supplies in that analysis, and no drop was analysed at SS or FF.
 =================================  ========================  ========================
 Figure                             1.1 GHz, 909 ps           1.25 GHz grade, 800 ps
 =================================  ========================  ========================
-Power at the workload              117.1 mW at 0.7 V         132.5 mW at 0.7 V
+Power at the workload              117.4 mW at 0.7 V         132.8 mW at 0.7 V
 Of it in the memories              67.1 mW                   76.1 mW
-Of it leakage                      1.47 mW                   1.47 mW
-Mean supply current                167 mA                    189 mA
+Of it in the clock network         9.22 mW                   10.46 mW
+Of it leakage                      1.56 mW                   1.56 mW
+Mean supply current                168 mA                    190 mA
 Static drop, VDD                   1.54% (10.8 mV)           1.75% (12.3 mV)
-Static drop, VSS                   1.21% (8.5 mV)            1.38% (9.7 mV)
+Static drop, VSS                   0.89% (6.2 mV)            1.01% (7.1 mV)
 =================================  ========================  ========================
 
 The drop at the top adds to the block's. If the top holds the drop from its
 supply to the block's cells to the same 2% per rail (14.0 mV at 0.7 V), its
-own grid may drop at most 0.25% (1.7 mV) on VDD and 0.62% (4.3 mV) on VSS at the M9
-pins of each instance of the grade, and 0.46% (3.2 mV) and 0.79% (5.5 mV)
-for the 1.1 GHz part. The power, the current and the drop rest on the
+own grid may drop at most 0.25% (1.7 mV) on VDD and 0.99% (6.9 mV) on VSS at
+the M9 pins of each instance of the grade, and 0.46% (3.2 mV) and 1.11%
+(7.8 mV) for the 1.1 GHz part. The power, the current and the drop rest on the
 memories' stated power and are estimates.
 
 M7 reservation
@@ -616,12 +691,12 @@ of the design of version 1.2 reads::
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
     Reserved: every 3rd track from the west edge, 1566 tracks at x = 0.144 + 0.192 n um
     Routing blockages on reserved tracks: 1566 of 1566
-    M7 clock patches: 2, 0.064 um long
-    M7 clock vias: 5759, 310.986 um long
-    M7 clock wires: 3628, 16654.144 um long
-    M7 signal patches: 25, 0.806 um long
-    M7 signal vias: 11307, 610.578 um long
-    M7 signal wires: 6611, 38951.840 um long
+    M7 clock patches: 6, 0.192 um long
+    M7 clock vias: 5867, 316.818 um long
+    M7 clock wires: 3647, 16512.864 um long
+    M7 signal patches: 34, 1.094 um long
+    M7 signal vias: 11470, 619.380 um long
+    M7 signal wires: 6678, 38795.840 um long
     M7 supply vias: 57450, 3102.300 um long
     M7 supply wires: 9575, 2049.050 um long
     Shapes on reserved tracks: none
@@ -637,8 +712,7 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of signoff-06 passed in ``sibia_nr``; the grade's checks passed on
-the previous tree in signoff-05 and have not been run on this one. These points passed
+Every check of signoff-07 passed in both configurations. These points passed
 with little margin, were checked only in part, or are left open:
 
 .. list-table::
@@ -649,12 +723,11 @@ with little margin, were checked only in part, or are left open:
      - Figure
      - What it means at the top
    * - Release bars
-     - On this tree only ``sibia_nr`` has been signed off (signoff-06). The
-       grade's sign-off, the record run of both configurations and the run
-       with the release bars, which plants the nine faults of the project's
-       checks, have not been made.
-     - Take the grade on this tree as not yet signed off, and expect the
-       record and release runs before version 1.2 is tagged.
+     - The run with the release bars, which plants the nine faults of the
+       project's checks and compares the record of signoff-07, follows
+       signoff-07 from a clean checkout; its result is in the README's
+       releases table.
+     - Take version 1.2 as released only with the tag ``v1.2``.
    * - Clock insertion
      - The ``clk`` port registers are clocked 17.1 ps later at SS and 8.0 ps
        later at FF than in release 1.1, 3 ps outside the target, and the
@@ -662,11 +735,11 @@ with little margin, were checked only in part, or are left open:
      - Rebalance the top's port registers to the new figures before taking
        version 1.2.
    * - Hold at FF
-     - +6.4 ps worst, on a scan link inside the inverse transform
-       (``word[246]`` to ``word[249]``), in both modes and both
-       configurations. Every input port keeps +7.7 ps or more with the
-       specified ``BUFx2_ASAP7_75t_L`` driver and +7.0 ps or more with an
-       ideal edge at the pin (``runs/port_hold.txt``).
+     - +6.6 ps worst, at the APB input ``apb_pwdata[0]`` with the specified
+       ``BUFx2_ASAP7_75t_L`` driver, in both modes and both configurations.
+       With an ideal edge at the pin every input keeps +5.7 ps or more
+       (``apb_pwdata[22]``, ``runs/port_hold.txt``), 1.3 ps less than on
+       the previous tree of signoff-05.
      - No pin needs hold delay from the top, whatever drives it. The budgets
        allow each input to change from the moment the clock reaches the port
        registers.
@@ -675,14 +748,31 @@ with little margin, were checked only in part, or are left open:
        the block's own run. On one endpoint of release 1.0 two sessions
        differed by 2.7 ps (run eco-01): 2.0 ps from the parasitics, 0.5 ps
        from loading both corners in one session and 0.2 ps between timers.
+       At the five worst APB inputs, the flat top of ``make read_views``
+       reads hold 0.60 ps above the block's own check with the driver (run
+       apb-01).
      - Time the block flat with its SPEF at FF, and check hold inside it
-       again, before you rely on the 6.4 ps.
+       again, before you rely on the 6.6 ps.
+   * - Views
+     - Against flat timing of the netlist and SPEF in the same top, the
+       models read the inputs' hold within 0.52 ps, the outputs' setup up
+       to 1.19 ps better at SS, and the outputs' hold up to 3.05 ps better
+       (section Hand-off views, run apb-01). The SS figure is 0.19 ps outside
+       the 1 ps that was aimed for.
+     - Leave 1.2 ps of setup on the paths from the block's outputs at SS and
+       3 ps of hold, or time them flat.
+   * - Size and Vt
+     - The kept tree costs 5,748 more routed cells than the previous tree
+       (115,838), SLVT 10.1% against 6.9%, and 88 more hold buffers ahead of
+       memory inputs (402), from repairing the clock gates' scan enable pins
+       after the gates moved to their registers (run tree-01).
+     - None at the top; leakage is 1.56 mW against 1.47 mW.
    * - Memories
      - Typical-only timing views, derated 10%, and stated power
      - The memory paths, the power, the current and the drop are estimates.
    * - DRC
      - Run on 131 of the 651 windows of 10 um that the sign-off command
-       draws. 0 markers in judged rules, 65,369 in 13 rules that stock blocks
+       draws. 0 markers in judged rules, 65,683 in 12 rules that stock blocks
        break too.
      - The rest of the block, the abutment with the top and the memories,
        empty in the GDS, are unchecked.
@@ -702,13 +792,3 @@ with little margin, were checked only in part, or are left open:
    * - Parasitics
      - One set of RC rules serves SS and FF.
      - The FF hold figures carry no separate minimum-RC extraction.
-   * - Views
-     - The Liberty models give the clock insertion only as clock tree paths
-       on the clock pins, and one range for all of a clock's registers. Read
-       back in a top at 800 ps, the SS model left +46.5 ps of setup at the
-       ports and the FF model +0.1 ps of hold, at ``apb_paddr[9]`` (release
-       1.1: +59.9 and +7.2 ps), where the block's own port hold check gives
-       +7.0 ps with an ideal edge.
-     - Propagate your clocks into the block, and check the models against
-       flat timing of the netlist and SPEF at both corners before you close
-       the top on them, the APB inputs' hold at FF above all.

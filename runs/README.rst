@@ -306,6 +306,17 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0 (router)
      - 20,559.6 (45.2% util.)
+   * - `signoff-07`_
+     - 2026-12-22
+     - whole sign-off of tree-01's kept tree in both configurations, with
+       --record, from a clean checkout at 1188ea2; SIGNOFF PASS in both,
+       record written
+     - +140.1 at 909 ps, +31.1 at 800 ps (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 20,559.6 (45.2% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -336,3 +347,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _tree-01: tree-01.rst
 .. _apb-01: apb-01.rst
 .. _signoff-06: signoff-06.rst
+.. _signoff-07: signoff-07.rst

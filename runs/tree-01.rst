@@ -269,5 +269,5 @@ ps and 6.2 ps of hold at SS on an identical built tree.
 (a) and (b) together is kept, because only a tree with the ``pclk`` guide lets
 the FF model agree with flat timing at the APB inputs (run apb-01), and of
 those it holds or improves the most figures. The figures that fell are
-listed as open in the integration notes. Run signoff-06 signs off this tree
-in both configurations.
+listed as open in the integration notes. Run signoff-06 signed off this
+tree at 1.1 GHz, and run signoff-07 in both configurations.

@@ -308,6 +308,6 @@ give the measurement.
        of both configurations, and the release run last, from a clean
        checkout in a session of its own. The first record run (signoff-06)
        lost its grade half to a machine stop; the second (signoff-07) passed
-       both configurations and wrote the record, and the release run is made
-       from the commit that records it.
-     - Run signoff-07; the release run, run release-1.2
+       both configurations and wrote the record, and the release run
+       (release-1.2) passed both at 8803f67.
+     - Runs signoff-07 and release-1.2

@@ -16,8 +16,9 @@ These notes describe version 1.2 of the block with its rebuilt clock trees
 (run tree-01; the flow's inputs are those of commit b486a58). A whole run
 from a clean checkout at commit 1188ea2 (run signoff-07) ended in SIGNOFF
 PASS in both configurations, ``sibia_nr`` at 1.1 GHz (909 ps) and
-``sibia_nr_1g25`` at 1.25 GHz (800 ps), and wrote the record that the run
-with the release bars compares. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
+``sibia_nr_1g25`` at 1.25 GHz (800 ps), and wrote the record. The run with
+the release bars (run release-1.2) then passed both configurations at commit
+8803f67, tag ``v1.2``. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
 place. The RTL, the outline, the pins, the supply pins and the M7
 reservation are those of 1.1, and the LEF is the same file. The layout is
 built anew for 800 ps, so the netlist, the SPEF, the Liberty models and the
@@ -723,11 +724,10 @@ with little margin, were checked only in part, or are left open:
      - Figure
      - What it means at the top
    * - Release bars
-     - The run with the release bars, which plants the nine faults of the
-       project's checks and compares the record of signoff-07, follows
-       signoff-07 from a clean checkout; its result is in the README's
-       releases table.
-     - Take version 1.2 as released only with the tag ``v1.2``.
+     - Passed in both configurations in run release-1.2 at commit 8803f67
+       (tag ``v1.2``): every project check passed, all 11 planted faults
+       failed their checks, and the record of signoff-07 matched.
+     - None.
    * - Clock insertion
      - The ``clk`` port registers are clocked 17.1 ps later at SS and 8.0 ps
        later at FF than in release 1.1, 3 ps outside the target, and the

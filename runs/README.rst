@@ -317,6 +317,17 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0 (router)
      - 20,559.6 (45.2% util.)
+   * - `release-1.2`_
+     - 2026-12-22
+     - whole sign-off with the release bars in both configurations from a
+       clean checkout at 8803f67; SIGNOFF PASS in both, 11 of 11 faults
+       caught, record matched
+     - +140.1 at 909 ps, +31.1 at 800 ps (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 20,559.6 (45.2% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -348,3 +359,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _apb-01: apb-01.rst
 .. _signoff-06: signoff-06.rst
 .. _signoff-07: signoff-07.rst
+.. _release-1.2: release-1.2.rst

@@ -72,11 +72,18 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core -max 364 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Drop scan_en into the APB flops in the flow, where it is free. It changes
-# only between shift and capture, at the tester's pace, and the shift mode
-# times it against the one tester clock.
+# Scan enable into the APB flops
+# The flow leaves scan_en free and times its change at the port budget against
+# the clock of each flop that it reaches: clk above, and pclk for the APB flops
+# at the head of chain 7. Each flop is timed against its own clock only, since
+# the two clocks are asynchronous and the tester changes scan_en with both
+# stopped. Sign-off holds scan_en by case analysis in both modes, so only the
+# flow times it.
 if {!$signoff_run} {
-    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    set_input_delay {*}$apb -max 364 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Resets

@@ -127,7 +127,8 @@ design on unchanged (runs tree-01 and signoff-07).
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
-holds it at 0, so they also time ``scan_en`` as an input against ``clk``. To
+holds it at 0, so they also time ``scan_en`` as an input against ``clk`` into
+the core flops and against ``pclk`` into the APB flops. To
 time shift mode at the top, use the netlist and the SPEF with the block's
 shift constraints (``constraints/shift.sdc``).
 
@@ -448,9 +449,14 @@ The outside share of each path, in functional mode:
      - ``pclk``
      - 2.5 ns
      - 0
-   * - ``rst_n``, ``scan_en``, ``scan_in[6:0]``
+   * - ``rst_n``, ``scan_in[6:0]``
      - in
      - ``clk``
+     - 364 ps
+     - 0
+   * - ``scan_en``
+     - in
+     - ``clk`` and ``pclk``
      - 364 ps
      - 0
    * - ``presetn``, ``scan_in[7]``
@@ -602,8 +608,9 @@ longer at SS, cannot race it.
 Hold ``scan_en`` at 0 in functional use. It should change only between shift
 and capture, at the tester's pace. Sign-off holds it at 0 in functional mode
 and at 1 in shift mode, so its change is timed only by the layout flow, at
-364 ps against ``clk``. A capture cycle with ``scan_en`` at 0 is a functional
-cycle.
+364 ps against the clock of each flop that it reaches: ``clk`` for the core
+flops and ``pclk`` for the 86 APB flops at the head of chain 7. A capture
+cycle with ``scan_en`` at 0 is a functional cycle.
 
 In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in

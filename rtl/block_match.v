@@ -159,16 +159,16 @@ module block_match (
     // Clamp the four rows of a slice to the stripe
     wire [11:0] slice_band = step_cycle ? stage1_row : shadow_band;
     wire [2:0]  slice_part = step_cycle ? step_part : shadow_part;
-    wire [12:0] slice_base = {1'b0, slice_band} - 13'd8 + {8'd0, slice_part, 2'd0};
-    reg  [12:0] lane_row;
+    wire [13:0] slice_base = {2'd0, slice_band} - 14'd8 + {9'd0, slice_part, 2'd0};
+    reg  [13:0] lane_row;
     reg  [19:0] clamped_rows;
 
     always @(*) begin
         for (row = 0; row < 4; row = row + 1) begin
-            lane_row = {slice_base[12:2], 2'd0} + row[12:0];
-            if (slice_base[12]) begin
+            lane_row = {slice_base[13:2], 2'd0} + row[13:0];
+            if (slice_base[13]) begin
                 clamped_rows[5*row +: 5] = 5'd0;
-            end else if (lane_row > {1'b0, last_row}) begin
+            end else if (lane_row > {2'd0, last_row}) begin
                 clamped_rows[5*row +: 5] = last_row[4:0];
             end else begin
                 clamped_rows[5*row +: 5] = lane_row[4:0];

@@ -174,7 +174,7 @@ module line_buffer (
     // Allow a row once its ring slot is released
     // Row groups 8 and up reuse the slots that the last fetch of band y-4 frees for rows y+20 to y+23.
     wire [9:0] row_group = load_row[11:2];
-    wire       row_free = row_group < 10'd8 || row_group < bands_done + 10'd6;
+    wire       row_free = row_group < 10'd8 || {1'b0, row_group} < {1'b0, bands_done} + 11'd6;
     wire       load_free = !pending_valid || pending_done;
     wire [4:0]  source_row = load_row[4:0] - 5'd1;
     wire [1:0]  write_bank = load_word[1:0] + load_row[1:0];

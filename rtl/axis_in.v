@@ -10,6 +10,7 @@ module axis_in (
     input  wire        s_axis_tuser,
     output wire        s_axis_tready,
     input  wire        cfg_enable,
+    input  wire        cfg_enable_next,
     input  wire [11:0] cfg_height,
     input  wire        init_done,
     output wire        entry_valid,
@@ -35,6 +36,7 @@ module axis_in (
     reg [39:0] port_data;
     reg        port_last;
     reg        port_user;
+    reg        port_enable;
     reg        port_valid;
     reg        port_ready;
     reg        ready;
@@ -43,6 +45,7 @@ module axis_in (
     reg [39:0] skid_data [0:1];
     reg        skid_last [0:1];
     reg        skid_user [0:1];
+    reg        skid_start [0:1];
     reg [1:0]  skid_count;
 
     // Framing state
@@ -77,6 +80,15 @@ module axis_in (
         port_valid <= s_axis_tvalid;
     end
 
+    // Judge a first beat by ENABLE in the cycle that the port takes it
+    // The framing may reach the beat many cycles later, after ENABLE has been
+    // cleared, so the decision travels with the beat.
+    always @(posedge clk) begin
+        port_enable <= cfg_enable;
+    end
+
+    wire port_start = port_user && port_enable;
+
     always @(posedge clk) begin
         if (rst) begin
             port_ready <= 1'b0;
@@ -93,6 +105,7 @@ module axis_in (
     wire [39:0] head_data = skid_count != 2'd0 ? skid_data[0] : port_data;
     wire        head_last = skid_count != 2'd0 ? skid_last[0] : port_last;
     wire        head_user = skid_count != 2'd0 ? skid_user[0] : port_user;
+    wire        head_start = skid_count != 2'd0 ? skid_start[0] : port_start;
 
     // Frame rows by beat count
     wire last_row = row + 12'd1 == cfg_height;
@@ -112,9 +125,9 @@ module axis_in (
 
         case (state)
             STATE_IDLE: begin
-                if (head_valid && !head_user) begin
+                if (head_valid && !head_start) begin
                     consume = 1'b1;
-                end else if (head_valid && cfg_enable && !fifo_full) begin
+                end else if (head_valid && !fifo_full) begin
                     consume = 1'b1;
                     push = 1'b1;
                     next_row = 12'd0;
@@ -247,28 +260,41 @@ module axis_in (
             skid_data[0] <= skid_count == 2'd2 ? skid_data[1] : port_data;
             skid_last[0] <= skid_count == 2'd2 ? skid_last[1] : port_last;
             skid_user[0] <= skid_count == 2'd2 ? skid_user[1] : port_user;
+            skid_start[0] <= skid_count == 2'd2 ? skid_start[1] : port_start;
         end else if (!held) begin
             skid_data[0] <= port_data;
             skid_last[0] <= port_last;
             skid_user[0] <= port_user;
+            skid_start[0] <= port_start;
         end
         if (taken) begin
             skid_data[1] <= port_data;
             skid_last[1] <= port_last;
             skid_user[1] <= port_user;
+            skid_start[1] <= port_start;
         end
     end
 
-    // Open the port only with room for a beat already on its way
-    // A beat is counted as on its way whenever the port was open, so that tvalid feeds no logic.
+    // Find whether the framing still expects a beat of its stripe
+    // A row started with TLAST on the first beat of a stripe is row 0, never
+    // the last one, while last_row still looks at the stripe before.
     wire in_stripe = state != STATE_IDLE;
-    wire stays_in_stripe = next_state != STATE_IDLE;
+    wire pad_expects = !next_end_after_pad && (state == STATE_IDLE || !last_row);
+    wire expects_beat = next_state == STATE_ROW || next_state == STATE_DISCARD || next_state == STATE_PAD && pad_expects;
+
+    // Open the port only with room for a beat already on its way
+    // A beat is counted as on its way whenever the port was open, so that
+    // tvalid feeds no logic. With ENABLE 0 the port opens for single cycles,
+    // and only once the framing has taken every beat received and still
+    // expects one, because the beat in flight may end the stripe.
+    wire space = next_count + {1'b0, ready} <= 2'd1;
+    wire caught_up = !ready && next_count == 2'd0;
 
     always @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
         end else begin
-            ready <= init_done && (cfg_enable || stays_in_stripe) && next_count + {1'b0, ready} <= 2'd1;
+            ready <= init_done && (cfg_enable_next ? space : caught_up && expects_beat);
         end
     end
 
@@ -290,8 +316,8 @@ module axis_in (
     assign entry_data = fifo_head[39:0];
 
     // Report a stripe on its way in
-    wire user_held = taken && port_user || skid_count != 2'd0 && skid_user[0] || skid_count == 2'd2 && skid_user[1];
+    wire start_held = taken && port_start || skid_count != 2'd0 && skid_start[0] || skid_count == 2'd2 && skid_start[1];
 
-    assign input_busy = in_stripe || user_held || !fifo_empty;
+    assign input_busy = in_stripe || start_held || !fifo_empty;
 
 endmodule

@@ -17,6 +17,7 @@ module nr_regs (
     input  wire         err_tuser,
     input  wire [3:0]   drop_count,
     output reg          cfg_enable,
+    output wire         cfg_enable_next,
     output reg  [11:0]  cfg_height,
     output reg  [5:0]   cfg_weight_shift,
     output wire [767:0] noise_table,
@@ -72,6 +73,9 @@ module nr_regs (
     assign write_weight_shift = access & access_write & select_weight_shift & ~busy & weight_shift_valid;
     assign write_noise = access & access_write & select_noise & ~busy;
     assign write_gain = access & access_write & select_gain & ~busy;
+
+    // Give ENABLE a cycle early to the input port
+    assign cfg_enable_next = write_ctrl ? access_wdata[0] : cfg_enable;
 
     // Judge the access
     always @(*) begin
@@ -130,9 +134,7 @@ module nr_regs (
             cfg_height <= 12'd64;
             cfg_weight_shift <= 6'd32;
         end else begin
-            if (write_ctrl) begin
-                cfg_enable <= access_wdata[0];
-            end
+            cfg_enable <= cfg_enable_next;
             if (write_height) begin
                 cfg_height <= access_wdata[11:0];
             end

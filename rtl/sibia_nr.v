@@ -50,6 +50,7 @@ module sibia_nr (
     wire         front_busy;
     wire         back_busy;
     wire         cfg_enable;
+    wire         cfg_enable_next;
     wire [11:0]  cfg_height;
     wire [5:0]   cfg_weight_shift;
     wire [767:0] noise_table;
@@ -84,6 +85,7 @@ module sibia_nr (
         .s_axis_tuser  (s_axis_tuser),
         .s_axis_tready (s_axis_tready),
         .cfg_enable    (cfg_enable),
+        .cfg_enable_next (cfg_enable_next),
         .cfg_height    (cfg_height),
         .init_done     (init_done),
         .back_ready    (back_ready),
@@ -167,6 +169,7 @@ module sibia_nr (
         .err_tuser        (err_tuser),
         .drop_count       (drop_count),
         .cfg_enable       (cfg_enable),
+        .cfg_enable_next  (cfg_enable_next),
         .cfg_height       (cfg_height),
         .cfg_weight_shift (cfg_weight_shift),
         .noise_table      (noise_table),

@@ -156,25 +156,36 @@ def weight_spread(result):
     return min(weights), max(weights), text
 
 
-def build_case(name, purpose, config, beats, clean_beats=None):
-    """Run the model and the floating-point filter on a case and write it."""
+def build_case(name, purpose, config, beats, clean_beats=None, measure=True, driven=None):
+    """Run the model and the floating-point filter on a case and write it.
+    The testbench drives `driven` where the block discards part of what it is
+    offered, and the model is then run on the beats that the block keeps."""
     start = time.monotonic()
     print(f"{name}: running the model", flush=True)
     result = model.run(config, beats)
     if result.pending_rows:
         raise RuntimeError(f"{name}: the stream ends inside a stripe")
+    if driven is None:
+        driven = beats
 
     # Measure quality against the clean stream
-    print(f"{name}: running the floating-point filter", flush=True)
-    noisy_rows = [stripe.rows for stripe in result.stripes]
-    clean_rows = noisy_rows
-    if clean_beats is not None:
-        clean_rows = model.frame_stream(clean_beats, config.height).stripes
-    clean = [quality.output_columns(rows) for rows in clean_rows]
-    noisy = [quality.output_columns(rows) for rows in noisy_rows]
-    fixed_output = [stripe.output for stripe in result.stripes]
-    float_output = [quality.filter_stripe(stripe.rows, stripe.groups, config)
-                    for stripe in result.stripes]
+    quality_lines = []
+    if measure:
+        print(f"{name}: running the floating-point filter", flush=True)
+        noisy_rows = [stripe.rows for stripe in result.stripes]
+        clean_rows = noisy_rows
+        if clean_beats is not None:
+            clean_rows = model.frame_stream(clean_beats, config.height).stripes
+        clean = [quality.output_columns(rows) for rows in clean_rows]
+        noisy = [quality.output_columns(rows) for rows in noisy_rows]
+        fixed_output = [stripe.output for stripe in result.stripes]
+        float_output = [quality.filter_stripe(stripe.rows, stripe.groups, config)
+                        for stripe in result.stripes]
+        quality_lines = [
+            f"PSNR noisy input: {quality.psnr(clean, noisy):.2f} dB",
+            f"PSNR model output: {quality.psnr(clean, fixed_output):.2f} dB",
+            f"PSNR double-precision filter: {quality.psnr(clean, float_output):.2f} dB",
+        ]
 
     low, high, histogram = weight_spread(result)
     groups = sum(len(stripe.groups) for stripe in result.stripes)
@@ -186,21 +197,18 @@ def build_case(name, purpose, config, beats, clean_beats=None):
         f"H: {config.height}",
         f"Stripes: {len(result.stripes)}",
         f"Groups: {groups}",
-        f"Input beats: {len(beats)}",
+        f"Input beats: {len(driven)}",
         f"Output beats: {len(result.beats)}",
         f"WEIGHT_SHIFT: {config.weight_shift}",
         f"Drops: {result.drops}",
         f"STATUS: 0x{result.status:08X}",
         f"Integer weights: {low} to {high} (weight:groups {histogram})",
         f"Events: {statistics or 'none'}",
-        f"PSNR noisy input: {quality.psnr(clean, noisy):.2f} dB",
-        f"PSNR model output: {quality.psnr(clean, fixed_output):.2f} dB",
-        f"PSNR double-precision filter: {quality.psnr(clean, float_output):.2f} dB",
-    ]
-    write_case(CASES_DIRECTORY / name, config, beats, result, info)
+    ] + quality_lines
+    write_case(CASES_DIRECTORY / name, config, driven, result, info)
     print(f"{name}: {groups} groups, drops {result.drops}, weights {low} to {high}, "
           f"{time.monotonic() - start:.1f} s", flush=True)
-    for line in info[-3:]:
+    for line in quality_lines:
         print(f"{name}: {line}", flush=True)
     return result
 
@@ -489,6 +497,63 @@ def case_framing_discard():
     expect(name, result.status == 0x6, "ERR_TLAST and ERR_TUSER not both flagged")
 
 
+def random_rows(height, seed):
+    generator = random.Random(seed)
+    return [[generator.randrange(model.PIXEL_MAX + 1) for _ in range(model.INPUT_COLUMNS)]
+            for _ in range(height)]
+
+
+def tall_case(height, seed):
+    config = model.Config(height=height, weight_shift=32,
+                          noise=noise_table(signal_noise(12, 0)), gain=wiener_gains())
+    build_case(f"tall_{height}",
+               f"One stripe of H = {height} random pixels, WEIGHT_SHIFT = 32. The bottom "
+               "bands reach past the last row, which stands in for the rows below it.",
+               config, stripe_stream(random_rows(height, seed)), measure=False)
+
+
+def case_tall_4088():
+    tall_case(4088, 61)
+
+
+def case_tall_4092():
+    tall_case(4092, 62)
+
+
+def case_enable_clear():
+    natural_case("enable_clear",
+                 "Eight stripes back to back, H = 16, natural image with noise of deviation 8, "
+                 "smooth Wiener gains. The testbench clears CTRL.ENABLE at a different point "
+                 "of each of the first seven.",
+                 16, 8, 71, signal_noise(8, 0), wiener_gains())
+
+
+def case_enable_clear_tuser():
+    name = "enable_clear_tuser"
+    height = 16
+    clean = natural_image(height, 4 * model.OUTPUT_COLUMNS, 73)
+    noisy = add_noise(clean, signal_noise(8, 0), 74)
+    first, second, third = (stripe_stream(stripe_rows(noisy, stripe)) for stripe in range(3))
+    clean_first, _, clean_third = (stripe_stream(stripe_rows(clean, stripe)) for stripe in range(3))
+
+    # Cut the first stripe inside row 10, where the TUSER of the second ends it
+    cut = 10 * model.BEATS_PER_ROW + 5
+    kept = first[:cut] + third
+    config = model.Config(height=height, noise=noise_table(signal_noise(8, 0)),
+                          gain=wiener_gains())
+    config.weight_shift = fit_weight_shift(config, kept)
+    result = build_case(name,
+                        "Three stripes, H = 16. The first is cut after beat 5 of row 10 by the "
+                        "TUSER of the second, which comes after CTRL.ENABLE has been cleared. "
+                        "The block takes and discards that beat, then discards the rest of the "
+                        "second stripe once ENABLE is set again, so the expected output is "
+                        "the padded first stripe and the third.",
+                        config, kept, clean_first[:cut] + clean_third,
+                        driven=first[:cut] + second + third)
+    expect(name, len(result.stripes) == 2 and result.error_tuser,
+           "the kept stream does not give two stripes with ERR_TUSER")
+
+
 CASES = (
     case_basic,
     case_first_after_reset,
@@ -502,6 +567,10 @@ CASES = (
     case_framing,
     case_framing_discard,
     case_workload,
+    case_enable_clear,
+    case_enable_clear_tuser,
+    case_tall_4088,
+    case_tall_4092,
 )
 
 

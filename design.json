@@ -48,7 +48,9 @@
       "+test=apb_reset",
       "+test=framing",
       "+test=cases +set=1",
-      "+test=cases +set=2"
+      "+test=cases +set=2",
+      "+test=enable_clear",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/specification.rst",

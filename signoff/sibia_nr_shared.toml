@@ -31,6 +31,15 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Tall stripes at the height limit
+# Each run takes about 650,000 core cycles, too long for the netlist
+# simulations, which repeat every bench run eight times. The coverage and
+# mutant checks run them.
+[[extra_bench]]
+top = "sibia_nr_tb"
+files = ["tb/sibia_nr_tb.sv"]
+plusargs = ["+test=tall +height=4088", "+test=tall +height=4092"]
+
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"

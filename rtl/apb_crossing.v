@@ -7,14 +7,18 @@ module apb_crossing (
     output reg         acknowledge,
     output reg  [31:0] response_data,
     output reg         response_error,
+    output reg         in_reset,
     output wire        access,
     input  wire [31:0] access_rdata,
     input  wire        access_error
 );
 
-    wire request_sync;
-    wire stale;
-    reg  armed;
+    localparam HOLD_CYCLES = 16;
+
+    wire       request_sync;
+    wire       stale;
+    reg        armed;
+    reg  [3:0] hold_count;
 
     // Synchronize the request
     // This synchronizer has no reset, so that it follows the request while
@@ -38,12 +42,30 @@ module apb_crossing (
         end else if (acknowledge) begin
             if (~request_sync) begin
                 acknowledge <= 1'b0;
-                armed <= 1'b1;
+                armed <= ~in_reset;
             end
         end else if (request_sync) begin
             acknowledge <= 1'b1;
         end else begin
-            armed <= 1'b1;
+            armed <= ~in_reset;
+        end
+    end
+
+    // Hold the in-reset flag after reset
+    // Keep in_reset high and the core disarmed for HOLD_CYCLES cycles after
+    // the reset ends. The reset clears the acknowledge, which the APB side
+    // takes for the end of a handshake, so a waiting access can raise its
+    // request up to two pclk cycles after the reset acts, and that request
+    // must still be answered as stale. At 800 ps with a 4-cycle reset this
+    // needs 12 cycles.
+    always @(posedge clk) begin
+        if (rst) begin
+            in_reset <= 1'b1;
+            hold_count <= HOLD_CYCLES - 1;
+        end else if (hold_count != 4'd0) begin
+            hold_count <= hold_count - 4'd1;
+        end else begin
+            in_reset <= 1'b0;
         end
     end
 

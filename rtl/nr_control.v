@@ -33,6 +33,7 @@ module nr_control (
     wire        request_write;
     wire [31:0] request_wdata;
     wire        acknowledge;
+    wire        core_in_reset;
     wire [31:0] response_data;
     wire        response_error;
     wire        access;
@@ -58,7 +59,7 @@ module nr_control (
         .acknowledge    (acknowledge),
         .response_data  (response_data),
         .response_error (response_error),
-        .core_reset     (rst)
+        .core_reset     (core_in_reset)
     );
 
     // Cross into the core
@@ -69,6 +70,7 @@ module nr_control (
         .acknowledge    (acknowledge),
         .response_data  (response_data),
         .response_error (response_error),
+        .in_reset       (core_in_reset),
         .access         (access),
         .access_rdata   (access_rdata),
         .access_error   (access_error)

@@ -55,9 +55,9 @@ reason = "four-phase acknowledge from the core, two flops in the APB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.reset"]
+from = ["u_nr_control.u_apb_crossing.in_reset"]
 to = ["u_nr_control.u_apb_slave.u_core_reset_sync.meta"]
-reason = "core-in-reset flag for the APB side, two flops in the APB domain"
+reason = "core-in-reset flag for the APB side, high from the reset until 16 core cycles after it, two flops in the APB domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -273,7 +273,7 @@ synchronizer or a register that one holds stable, and the block's constraints
 bound each crossing at one core period (909 ps, or 800 ps in the grade) and
 drop its hold check. In flat timing at the top, keep these bounds from the SDC
 view. Do not declare the two clocks as asynchronous clock groups, which would
-remove them.
+remove them. You can stop ``pclk`` while no APB transfer is in flight.
 
 Insertion delay from the pin to the registers, at the rising edge. The same
 layout serves both grades, so the figures hold for both. The port driver is
@@ -366,11 +366,17 @@ Resets
 Each domain has its own active-low reset pin, sampled by a two-flop
 synchronizer in that domain. The synchronizer has no asynchronous reset of its
 own, so its clock must run. You can drive either pin from any domain, and the
-top needs no synchronizer of its own for it. The reset acts from the third
-rising edge counted from the first edge that samples the pin low, and ends on
-the third rising edge counted from the first edge that samples it high. Until
-the reset acts, the logic behind the port runs on, so a transfer on the first
-two edges that sample the pin low is taken and then lost with the reset.
+top needs no synchronizer of its own for it. The APB side must not start a
+transfer too soon after ``presetn`` rises: the first setup phase must be
+sampled on the third ``pclk`` edge that samples ``presetn`` high or later, so
+a master released by the same reset waits two cycles more. A setup phase
+sampled on the first or second such edge is never answered. The reset acts at
+the third rising edge counted from the first edge that samples the pin low,
+and ends on the third rising edge counted from the first edge that samples it
+high. Until the reset acts, the logic behind the port runs on, and the
+outputs fall just after that third edge, so a transfer on any of the first
+three edges can still complete, and an ``s_axis`` beat taken on any of them
+is lost with the reset.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +400,13 @@ two edges that sample the pin low is taken and then lost with the reset.
        tables.
    * - First access after it
      - APB: normal once the APB side has seen the core leave reset, which
-       takes up to three ``pclk`` cycles, and PSLVERR before that. Stream:
+       takes 16 core cycles and up to three ``pclk`` cycles more, and PSLVERR
+       before that. Stream:
        ``s_axis_tready`` rises after the 128-cycle clear of the aggregation
        banks and once software sets CTRL.ENABLE, and beats are discarded
        until one with TUSER.
-     - Normal.
+     - Normal, from a setup phase sampled on the third ``pclk`` edge that
+       samples ``presetn`` high or later.
 
 The tables have no reset. Program them before the first stripe after power-up.
 The full rules, including a core reset during an APB access, are in
@@ -481,10 +489,13 @@ checks saw only the 10 fF load, so buffer a longer wire close to an output
 pin. The share inside the block is derived in *Sibia-NR specification*,
 section Budgets.
 
-Every port except ``scan_en`` is registered at the boundary. Inputs go
-straight to a flop and outputs come straight from one, and each stream has a
-two-entry skid buffer, so that ``tready`` is a register output (*Sibia-NR
-interface*, section Ports). The clock report counts 136 port registers on
+Every port except ``scan_en`` is registered at the boundary. Outputs come
+straight from a flop, and inputs go straight to one, except ``m_axis_tready``,
+which reaches the enables of the output and skid registers through logic, and
+``apb_psel`` and ``apb_penable``, which pass a gate before their flops. The
+Liberty models carry the timing of these three. Each stream has a two-entry
+skid buffer, so that ``tready`` is a register output (*Sibia-NR interface*,
+section Ports). The clock report counts 136 port registers on
 ``clk`` and 81 on ``pclk``. Each reset pin reaches only the first flop of its
 synchronizer, and ``scan_in`` reaches the first flop of its chain.
 ``scan_en`` is not registered. It reaches every scan flop and the test enable

@@ -8,9 +8,12 @@ stripes in on ``s_axis``. Denoised rows come out on ``m_axis`` in order.
 Ports
 -----
 
-Every port is registered at the boundary: inputs go straight to a flop and
-outputs come straight from one. Each AXI4-Stream side has a two-entry skid
-buffer, so that ``tready`` is a register output.
+Every port is registered at the boundary, and outputs come straight from a
+flop. Inputs go straight to a flop, except ``m_axis_tready``, which reaches
+the enables of the output and skid registers through logic, and
+``apb_psel`` and ``apb_penable``, which pass a gate before their flops. The
+Liberty models carry the timing of these three. Each AXI4-Stream side has a
+two-entry skid buffer, so that ``tready`` is a register output.
 
 ======================  ====  =====  =====  =====  ==================================================
 Port                    Dir   Width  Clock  Edge   Use
@@ -71,7 +74,9 @@ A beat without TUSER outside a stripe       Discarded, with no error.
 Some cases combine these rules:
 
 * The discarded beats after a missing TLAST are counted up to and including
-  the beat with TLAST, and the repeats stop once the stripe has ``H`` rows.
+  the beat with TLAST. Each repeat is inserted as its 16th discarded beat
+  arrives. Once the repeats fill the stripe it is complete, and the beats
+  that follow are discarded until the next TUSER, which sets no ERR_TUSER.
 * TUSER during such a discard ends the stripe at once (no partial row) and
   starts the next one.
 * A missing TLAST on the last row of a stripe sets ERR_TLAST, the stripe is
@@ -83,7 +88,8 @@ Some cases combine these rules:
 ``s_axis_tready`` is low while the core is in reset, during the clear that
 follows each core reset, and while CTRL.ENABLE is 0 outside a stripe. It is
 also low while the input FIFO is full, which happens when the line buffer has
-no free row.
+no free row, and in at least every second cycle while CTRL.ENABLE is 0 inside
+a stripe (section Registers).
 
 Output stream
 -------------
@@ -112,9 +118,12 @@ Address  Name          Access  Reset        Fields
 0x200    GAIN[i]       RW      none         [7:0] Wiener gain for ratio index ``i``, at 0x200 + 4i, i = 0 to 63
 =======  ============  ======  ===========  ==================================================================
 
-STATUS.BUSY is 1 from the first beat of a stripe until the last beat of its
-output has been taken, and during the clear after a core reset. ERR_TLAST and
-ERR_TUSER are sticky and cleared by writing 1. DROPS counts the contributions
+STATUS.BUSY is 1 from the core cycle after the edge at which ``s_axis``
+takes the first beat of a stripe until the last beat of its output has been
+taken, and during the clear after a core reset. The first beat is counted at
+the port. ERR_TLAST and ERR_TUSER are sticky and cleared by writing 1. Each is
+set once the framing reaches the offending beat, which a full input FIFO
+delays, and before BUSY falls for that stripe. DROPS counts the contributions
 dropped at a full weight sum and stops at 65,535. Writing 1 to bit 31 clears
 it. If a clear and a drop fall in the same core cycle, the clear wins and
 that drop is not counted.
@@ -136,12 +145,23 @@ Any access while the core is in reset                          PSLVERR, nothing 
 =============================================================  ==================================================
 
 BUSY is judged in the core cycle in which the core performs the access. A
-write performed in the same cycle as the first beat of a stripe is accepted
-and applies to that stripe.
+write that the core performs in the cycle ending at the edge at which the
+port takes a stripe's first beat is accepted and applies to that stripe.
 
-Clearing CTRL.ENABLE takes effect at the end of the stripe in progress. The
-stripe completes, and ``s_axis_tready`` then stays low until ENABLE is set
-again.
+Clearing CTRL.ENABLE takes effect after the last input beat of the stripe in
+progress. A TUSER beat that the port takes outside a stripe, in a core cycle
+in which ENABLE is 1, starts a stripe, and so does one taken in the cycle in
+which the core performs the write of 0. The stripe completes, and
+``s_axis_tready`` is low from the edge after its last input beat until
+ENABLE is set again. While ENABLE is 0 inside a stripe, ``s_axis_tready`` is
+high for single cycles, each only once the framing has taken every beat
+received, so the stripe's remaining input arrives at half rate or less.
+
+A beat with TUSER that ends the stripe in progress early while ENABLE is 0 is
+taken, and sets ERR_TUSER as any TUSER inside a stripe does. It is then
+discarded: it starts no stripe and does not hold BUSY at 1. Once ENABLE is
+set again, beats without TUSER are discarded until the next TUSER, so the
+rest of the stripe that this beat began is lost.
 
 APB timing
 ----------
@@ -150,9 +170,12 @@ An access to the core domain crosses with a four-phase request and
 acknowledge. ``apb_pready`` is low in the first cycle of the access phase and
 rises, with ``apb_prdata`` and ``apb_pslverr`` valid, once the acknowledge
 returns, 3 or 4 ``pclk`` cycles later, so a transfer takes 5 or 6 ``pclk``
-cycles with its setup cycle. While the core is in reset, as
+cycles with its setup cycle. These figures hold at the rated periods
+(``clk`` 909 or 800 ps, ``pclk`` 5 ns). With a slower ``clk`` a transfer
+takes longer. While the core is in reset, as
 seen through a synchronizer, an access ends with PSLVERR in its first access
-cycle.
+cycle. The core shows itself in reset to the APB side until 16 core cycles
+after it leaves reset.
 
 Resets
 ------
@@ -161,11 +184,13 @@ Each reset is asserted asynchronously at its pin and acts synchronously,
 through a two-flop synchronizer in its own domain. Hold each reset low for at
 least four cycles of its clock, with the clock running.
 
-The reset acts from the third rising edge of its clock counted from the first
+The reset acts at the third rising edge of its clock counted from the first
 edge that samples the pin low. Until then the logic behind the port runs on,
-and a transfer on the first two edges is taken at the port and then lost with
-the reset. From the third edge on, ``s_axis_tready`` and ``m_axis_tvalid``
-(core) or ``apb_pready`` (APB) are low. After the pin rises, the domain leaves
+and the outputs fall just after that third edge, so a transfer can still
+complete on any of the first three edges. An ``s_axis`` beat taken on any of
+the first three edges is lost with the reset. After the third edge,
+``s_axis_tready`` and ``m_axis_tvalid`` (core) or ``apb_pready`` (APB) are
+low. After the pin rises, the domain leaves
 reset on the third rising edge counted from the first edge that samples the
 pin high.
 
@@ -176,27 +201,41 @@ Core reset alone                The pipeline is emptied and the stripe in flight
                                 and ``m_axis_tvalid`` are low during the reset. CTRL, HEIGHT, WEIGHT_SHIFT and
                                 STATUS return to their reset values. The tables keep their contents. After the
                                 reset, the core clears the aggregation banks for 128 cycles, and
-                                ``s_axis_tready`` then stays low until software sets CTRL.ENABLE. Input beats
-                                are then discarded until one with TUSER set.
+                                ``s_axis_tready`` then stays low until software sets CTRL.ENABLE. It can
+                                rise 133 core cycles after the core leaves reset at the earliest. Input
+                                beats are then discarded until one with TUSER set.
 APB reset alone                 The APB interface returns to idle. The core runs on with its registers and
                                 tables unchanged. An access that was in flight is abandoned. Whether its
                                 write was performed is free, and the core completes the handshake on its own.
-Core reset during an APB        The access ends with PSLVERR. A write may or may not have been performed
-access                          before the reset; registers with a reset return to their reset values, and a
-                                table write may or may not have landed. A core reset too short for the APB
-                                side to see still ends the access with PSLVERR, by the stale-request rule
-                                below. Such an access has no effect unless the core performed it before
-                                the reset began.
-First access after core reset   Normal, once the APB side has seen the core leave reset, which takes up to
-                                three ``pclk`` cycles. An access before that ends with PSLVERR.
-First access after APB reset    Normal.
+Core reset during an APB        The access ends with PSLVERR and has no effect, unless the core performed it
+access                          before the reset began. An access performed before the reset may end with
+                                OKAY or PSLVERR. Registers with a reset then return to their reset values,
+                                and a table write has landed. The APB side sees every core reset, even one of
+                                the minimum length, because the core shows itself in reset for 16 cycles
+                                after it, and a request that rises meanwhile is stale (rule below).
+First access after core reset   Normal, once the APB side has seen the core leave reset. The core shows itself
+                                in reset for 16 core cycles after it leaves reset, and the APB side sees it
+                                leave up to three ``pclk`` cycles later. An access before that ends with
+                                PSLVERR. An access that follows one that a core reset ended with PSLVERR
+                                waits until the core has acknowledged the stale request, and then takes 5 or 6
+                                ``pclk`` cycles with its setup cycle.
+First access after APB reset    Normal, if its setup phase is sampled on the third ``pclk`` edge that samples
+                                ``presetn`` high or later. A transfer whose setup phase is sampled on the
+                                first or second such edge is never answered, and ``apb_pready`` stays low
+                                until the next APB reset. A master released by the same reset must wait two
+                                ``pclk`` cycles more.
 ==============================  ================================================================================
 
 Stale-request rule. The core's request synchronizer flops have no reset, so
-that they follow the request during a core reset. After its reset ends, the
-core treats a request that is already high as stale: it returns the
-acknowledge with an error flag and does nothing else. It acts on a request
-only after it has seen the request low.
+that they follow the request during a core reset. For 16 core cycles after
+its reset ends, the core treats every request as stale: it returns the
+acknowledge with an error flag and does nothing else. After that it acts on a
+request only once it has seen the request low. The 16 cycles cover an access
+that waits behind an earlier handshake when the reset comes. The reset clears
+the acknowledge, which the APB side takes for the end of that handshake, so
+the waiting access can raise its request up to two ``pclk`` cycles after the
+reset acts, before the APB side has seen the reset. They are sized for
+``clk`` at 800 ps or slower with ``pclk`` at 5 ns.
 
 Order between the interfaces
 ----------------------------

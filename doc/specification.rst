@@ -178,9 +178,9 @@ Inverse transform
 The inverse Haar runs at each coefficient position on the shrunk values
 ``h'_m``: ``a'_j = sat16(rs(sum_m HI[j][m] h'_m, 8))``, where
 ``HI[j][m] = 8 HF[m][j]`` with 45 scaled to 362 (256, 362 and 512 in units of
-1/256). The saturation matters here: a white group with one black match,
-shrunk with a hard-threshold table, gives about 44,800 at the DC position of
-the black patch.
+1/256). The saturation matters here: a group of seven white patches and one
+match that is partly black, shrunk with a hard-threshold table, leaves the
+16-bit range at the DC position of that match.
 
 For each patch, with ``C'[k][l]`` the values ``a'`` at its 64 positions:
 
@@ -249,7 +249,8 @@ Throughput figure
 -----------------
 
 ``group_cycles``, the mean core cycles per group in a stripe's steady part,
-is measured at the output as ``(t(H-16) - t(0)) / (2 (H-16))``, where
+is measured with an input beat offered on every cycle and ``m_axis_tready``
+held high, at the output, as ``(t(H-16) - t(0)) / (2 (H-16))``, where
 ``t(r)`` is the cycle of the first beat of output row ``r``. Rows 0 and H-16
 become complete when bands 8 and H-8 leave stage 4, and the stripe produces
 ``2 (H-16)`` groups between them. Row H-12 would be the wrong end point,
@@ -394,7 +395,10 @@ Budgets
 
 Port budgets count from the mean clock arrival at the port registers, with a
 BUFx2 driver and a 10 fF load. Every port is registered, so the inside path
-is one wire and one flop. The inside figures below are at 909 ps. The grade
+of most inputs is one wire and one flop. ``m_axis_tready`` reaches the enables
+of the output and skid registers through logic, and ``apb_psel`` and
+``apb_penable`` pass a gate before their flops. The Liberty models carry the
+timing of these three. The inside figures below are at 909 ps. The grade
 keeps the outside delays, so its inside paths are 109 ps shorter (409 ps for
 ``s_axis_*`` and the other ports, 364 ps for ``m_axis_*``):
 
@@ -564,6 +568,10 @@ Data between the parts:
      - 1
      - control, front
      - CTRL.ENABLE
+   * - ``cfg_enable_next``
+     - 1
+     - control, front
+     - CTRL.ENABLE as it will be in the next cycle, for the input port's ready
    * - ``cfg_height``
      - 12
      - control, front and back

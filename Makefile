@@ -104,7 +104,7 @@ early: $(PLACED_DEF)
 	exit $$status
 
 # Sign-off checks on the sources
-CI_ONLY = lock,design,bench,mutants
+CI_ONLY = lock,design,bench,coverage,mutants
 
 rtl_checks:
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --only $(CI_ONLY) --out $(CI_DIR)/rtl

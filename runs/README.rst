@@ -328,6 +328,26 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0 (router)
      - 20,559.6 (45.2% util.)
+   * - `bench-02`_
+     - 2026-12-23
+     - RTL testbench: tall stripes, ENABLE cleared in a stripe, a short core
+       reset against a waiting write; failing on release 1.2's RTL, passing
+       after the mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `ci-01`_
+     - 2026-12-23
+     - CI with the coverage check, fresh clone of 09fb47d, 804 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -360,3 +380,5 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _signoff-06: signoff-06.rst
 .. _signoff-07: signoff-07.rst
 .. _release-1.2: release-1.2.rst
+.. _bench-02: bench-02.rst
+.. _ci-01: ci-01.rst

@@ -12,19 +12,20 @@ edge. What the block does at its ports and registers is specified in
 *Sibia-NR interface*. These notes give what you need to place, connect, time
 and power each instance.
 
-These notes describe version 1.2 of the block with its rebuilt clock trees
-(run tree-01; the flow's inputs are those of commit b486a58). A whole run
-from a clean checkout at commit 1188ea2 (run signoff-07) ended in SIGNOFF
-PASS in both configurations, ``sibia_nr`` at 1.1 GHz (909 ps) and
-``sibia_nr_1g25`` at 1.25 GHz (800 ps), and wrote the record. The run with
-the release bars (run release-1.2) then passed both configurations at commit
-8803f67, tag ``v1.2``. Version 1.2 replaces release 1.1 (commit 53b6ed0, run release-1.1) in
-place. The RTL, the outline, the pins, the supply pins and the M7
-reservation are those of 1.1, and the LEF is the same file. The layout is
-built anew for 800 ps, so the netlist, the SPEF, the Liberty models and the
-clock insertion delays change: rebalance the top's port registers to the
-insertion delays of section Clocks. Every figure below is from signoff-07,
-in the configuration that it names, or from the runs named beside it.
+These notes describe the block on main after version 1.2. Its RTL mends
+three faults seen at the ports (run bench-02), and its flow times
+``scan_en`` into the APB flops against ``pclk``, so the layout was built anew
+by the same scripts. The outline, the pins, the supply pins and the M7
+reservation are unchanged, and the LEF is the same file as in releases 1.1
+and 1.2. The netlist, the SPEF, the Liberty models and the clock insertion
+delays change, so rebalance the top's port registers to the insertion delays
+of section Clocks. A whole run from a clean checkout at commit 09fb47d (run
+signoff-08) ended in SIGNOFF PASS in both configurations, ``sibia_nr`` at
+1.1 GHz (909 ps) and ``sibia_nr_1g25`` at 1.25 GHz (800 ps), and wrote the
+record. The run with the release bars has not been made on this layout, so
+version 1.2 (commit 8803f67, tag ``v1.2``) stays the last release. Every
+figure below is from signoff-08, in the configuration that it names, from
+``make read_views`` on the same build, or from the runs named beside it.
 
 Hand-off views
 --------------
@@ -96,23 +97,24 @@ drives every input with ``BUFx2_ASAP7_75t_L``, the clocks included, carries
 its own 5% derates, and clocks its registers from the driven clock pin plus
 the model's clock tree path. The same top is then timed flat, with the final
 netlist and its SPEF on the instance, and every port's worst hold and setup
-are set beside the model's (run apb-01):
+are set beside the model's. On the build of commit 09fb47d the differences
+are the same at 909 and at 800 ps:
 
 =======================================  ==============  ==============
 Model less flat timing, largest (ps)     SS              FF
 =======================================  ==============  ==============
-Worst hold of each input                 -0.49           -0.52
-Worst setup of each output               +1.19           -0.32
-Worst hold of each output                +3.05           +1.94
+Worst hold of each input                 -0.36           -0.39
+Worst setup of each output               +1.26           -0.15
+Worst hold of each output                +3.10           +1.94
 =======================================  ==============  ==============
 
-So you can close the top on the models at the inputs to within 0.5 ps. At
-SS the models read the outputs' setup up to 1.2 ps better than flat timing,
-and the outputs' hold up to 3 ps better, so leave that much on the paths
+So you can close the top on the models at the inputs to within 0.4 ps. At
+SS the models read the outputs' setup up to 1.3 ps better than flat timing,
+and the outputs' hold up to 3.1 ps better, so leave that much on the paths
 from the block's outputs, or time them flat. The models' arcs from the clock
-pins to the outputs carry no OCV derate of their own: apply your 5% derates
-to the block's instance, as to any cell, or the outputs read 13 to 26 ps
-better than they are.
+pins to the outputs carry no OCV derate of their own. Apply your 5% derates
+to the block's instance, as to any cell, or the outputs read better than
+they are by 5% of each clock-to-output delay.
 
 After detailed routing, a timing-repair stage extracts the routed DEF as above
 and judges setup, hold, slew, capacitance and fanout at SS and at FF. It
@@ -121,9 +123,9 @@ routed design on unchanged when neither does, and stops the build on any miss
 left after repair. The final design and every view come from that stage, and
 the SPEF is the one it extracted and judged. It judges hold from an ideal
 edge at the data pins, as the flow repairs it, and setup at the period that
-the flow is built for, 800 ps. On the routed design of version 1.2 it found
-no miss (setup at SS +30.88 ps, hold at FF +4.29 ps), so it passed that
-design on unchanged (runs tree-01 and signoff-07).
+the flow is built for, 800 ps. On the routed design it found no miss (setup
+at SS +30.08 ps, hold at FF +3.24 ps in the build of signoff-08), so it
+passed that design on unchanged.
 
 The Liberty models and the SDC cover the functional mode alone. Their
 constraints leave ``scan_en`` free, as the layout flow does, where sign-off
@@ -154,9 +156,9 @@ Core       297.216      196.560      58,421        1.728 west and east, 2.16 sou
                                                    and north
 =========  ===========  ===========  ============  ===============================
 
-The signal pins, counted by edge and layer in the PINS section of the routed
-DEF of release-1.1, are as below. They are the same in releases 1.0 and 1.2,
-whose floorplan places every pin where the released LEF has it:
+The floorplan places every signal pin where the released LEF has it. Counted
+by edge and layer in the PINS section of the routed DEF of signoff-08, they
+are as below:
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +219,9 @@ Keep-out
 
 The LEF obstructs M1 to M9 over the whole outline, apart from the openings on
 the reserved M7 tracks. The table below is derived from the LEF, from the
-floorplan script and from the special nets of the routed DEF of release-1.0,
-unchanged in releases 1.1 and 1.2. It
-gives what the block has at and over its edges and what you must leave there.
+floorplan script and from the special nets of the routed DEF of signoff-08.
+It gives what the block has at and over its edges and what you must leave
+there.
 
 .. list-table::
    :header-rows: 1
@@ -282,69 +284,76 @@ share is the clock's arrival at the first cell behind the pin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 7 14 13 15 13 16 14
+   :widths: 9 8 16 14 17 18 18
 
    * - Clock
      - Corner
      - Port registers, mean, with the driver (ps)
      - Of it, the port driver (ps)
      - Port registers, without the driver (ps)
-     - Release 1.1, with the driver (ps)
      - All registers, least to largest (ps)
      - Liberty model, clock tree path (ps)
    * - ``clk``
      - SS
-     - 285.0
-     - 6.9
-     - 278.1
-     - 267.9
-     - 273.5 to 302.0
-     - 258.7 to 304.3
+     - 270.0
+     - 6.5
+     - 263.5
+     - 265.7 to 288.3
+     - 251.3 to 292.0
    * - ``clk``
      - FF
-     - 177.4
-     - 4.0
-     - 173.4
-     - 169.4
-     - 170.3 to 185.5
-     - 163.8 to 190.9
+     - 168.7
+     - 3.8
+     - 164.9
+     - 162.4 to 177.6
+     - 156.0 to 180.2
    * - ``pclk``
      - SS
-     - 58.3
-     - 6.8
-     - 51.5
-     - 62.9
-     - 57.9 to 58.8
-     - 45.1 to 53.9
+     - 55.8
+     - 7.0
+     - 48.8
+     - 55.2 to 56.6
+     - 46.8 to 54.1
    * - ``pclk``
      - FF
-     - 34.5
+     - 33.1
      - 4.0
-     - 30.5
-     - 37.2
-     - 33.8 to 35.1
-     - 28.6 to 33.6
+     - 29.1
+     - 32.5 to 34.0
+     - 29.3 to 33.9
 
 The port registers and all registers are from the clock report of
-signoff-07, which takes each latency midway between early and late, with the
-derates and the driver. The driver's share is the arrival at the first cell on
-each pin's net, midway between early and late, in the flat top of ``make
-read_views`` (run apb-01). The Liberty figures are the models' min and max
-clock tree paths at 20 ps of input slew, which leave the driver out. The
-``clk`` pin loads your tree with 2.62 fF (3.08 fF in the FF model), and
-``pclk`` with 2.58 fF (3.04 fF), as in release 1.1.
+signoff-08 (``runs/clock_report.txt``), which takes each latency midway
+between early and late, with the derates and the driver. The driver's share
+is the arrival at the first cell on each pin's net, midway between early and
+late, in the flat top of ``make read_views`` on the build of commit 09fb47d.
+The Liberty figures are the models' min and max clock tree paths at 20 ps of
+input slew, which leave the driver out. The ``clk`` pin loads your tree with
+2.47 fF (2.93 fF in the FF model), and ``pclk`` with 2.64 fF (3.10 fF).
 
-**The insertion delay moved.** The tree of version 1.2 reaches the ``clk``
-port registers 17.1 ps later at SS and 8.0 ps later at FF than release 1.1's,
-and the ``pclk`` port registers 4.6 and 2.7 ps sooner. The ``clk`` tree misses
-the 3 ps that the top was to absorb: the tree builder puts it about 30 ps
-later than release 1.1's on release 1.1's own placement (run tree-01), and no tree
-that was tried came closer. A top balanced to release 1.1 must be rebalanced
-to the figures above before it takes version 1.2. Left as it was, its
-registers that capture the block's outputs would see the data 8.0 ps later
-at FF than they were balanced for, which costs setup, and the block's input
-port registers would capture 8.0 ps later, which costs the top's hold margin
-at the block's inputs.
+If your top was balanced to an earlier release, compare its figures with
+these. The mean arrival at the port registers, with the driver, is:
+
+=========  ======  ============  ===========  ===========
+Clock      Corner  This version  Release 1.2  Release 1.1
+=========  ======  ============  ===========  ===========
+``clk``    SS      270.0 ps      285.0 ps     267.9 ps
+``clk``    FF      168.7 ps      177.4 ps     169.4 ps
+``pclk``   SS      55.8 ps       58.3 ps      62.9 ps
+``pclk``   FF      33.1 ps       34.5 ps      37.2 ps
+=========  ======  ============  ===========  ===========
+
+The ``clk`` port registers are within the 3 ps that a top balanced to
+release 1.1 absorbs: 2.1 ps later at SS and 0.7 ps sooner at FF. A top
+balanced to release 1.2 must be rebalanced to the figures above, because its
+``clk`` port registers are now 15.0 ps sooner at SS and 8.7 ps sooner at FF.
+Left as it was, the block's outputs would reach the top's capturing
+registers 8.7 ps sooner at FF than they were balanced for, which costs hold
+margin on those paths. The block's input port registers would capture
+15.0 ps sooner at SS, which costs setup on the paths into the block. The
+``pclk`` port registers are 2.5 ps sooner at SS and 1.4 ps sooner at FF than
+release 1.2's, and 7.1 and 4.1 ps sooner than release 1.1's. Rebalance the
+top's APB registers to them in the same way.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. Balance the top's registers that face a port
@@ -353,8 +362,8 @@ reaches the block's pin, at SS and at FF alike. Take the insertion without
 the driver if your own tree's arrival at the pin already holds your driver,
 as it does when you balance to the pin. A clock tree builder at the top can
 take the clock-tree-path arcs of the Liberty models as the pin's own latency.
-Inside the block, the port registers of ``clk`` lie within 7.6 ps of the
-registers' mean at SS and 3.0 ps at FF, and no useful skew is used.
+Inside the block, the port registers of ``clk`` lie within 9.2 ps of the
+registers' mean at SS and 4.1 ps at FF, and no useful skew is used.
 
 The two blocks share no path, so each one is balanced only against the top
 logic that it talks to. ``clk`` and ``pclk`` need no balancing against each
@@ -537,19 +546,19 @@ constraints take from the environment (``CORE_PERIOD`` and
        uncertainty
      - 518 and 473 ps
      - 409 and 364 ps
-   * - Block setup at SS, hold at FF (signoff-07)
-     - +140.1 and +6.6 ps
-     - +31.1 and +6.6 ps
+   * - Block setup at SS, hold at FF (signoff-08)
+     - +139.1 and +5.7 ps
+     - +30.1 and +5.7 ps
    * - Port paths read back through the models: setup at SS, hold at FF
        (``make read_views``)
-     - +151.1 and +6.8 ps
-     - +42.1 and +6.8 ps
+     - +177.9 and +8.4 ps
+     - +68.9 and +8.4 ps
    * - Minimum ``clk`` period in the SS model
-     - 769.1 ps
-     - 769.1 ps
-   * - Power at the workload, TT, 0.7 V (signoff-07)
-     - 117.4 mW
-     - 132.8 mW
+     - 769.9 ps
+     - 769.9 ps
+   * - Power at the workload, TT, 0.7 V (signoff-08)
+     - 117.9 mW
+     - 133.3 mW
    * - Memory power for the static drop
      - 1.5, 2.5 and 4.0 mW
      - 1.71, 2.85 and 4.55 mW
@@ -564,10 +573,10 @@ What the top does for each grade:
   share of each port path is the same number of picoseconds; only the block's
   share shrinks in the grade.
 * Use the same Liberty models in both grades. Their arcs do not depend on
-  the period. The SS model's ``minimum_period`` arc on ``clk`` is 769.1 ps,
+  the period. The SS model's ``minimum_period`` arc on ``clk`` is 769.9 ps,
   set by the block's worst internal path at SS, so a top that runs
   the model faster than that is flagged by the model itself. At FF it is
-  434.9 ps. On ``pclk`` the arcs are 503.1 and 256.4 ps.
+  438.2 ps. On ``pclk`` the arcs are 466.2 and 241.1 ps.
 * Balance the top's port registers to the same insertion delays (section
   Clocks) in both grades: the layout, and so the tree, is the same.
 * Size the top's grid for the grade's current (section Power): the grade
@@ -575,36 +584,35 @@ What the top does for each grade:
 * Shift at 100 MHz in both grades. Only the crossing bound, which both modes
   share, differs.
 
-The read-back figures are from ``make read_views`` on a build of commit
-1188ea2, whose views equal the committed ones; the ``minimum_period`` arcs
-are those of the committed models.
+The read-back figures are from ``make read_views`` on the build of commit
+09fb47d, whose LEF and Liberty models equal the committed ones in
+``views/``. The ``minimum_period`` arcs are those of the committed models.
 
 Scan
 ----
 
-The 28,970 flops are scan flops in eight chains balanced to within one flop.
+The 28,978 flops are scan flops in eight chains balanced to within one flop.
 The chains are stitched by location after placement (run scan-01) and linked
 again once the clock tree is built, in the order of the tree's leaves, so
-that 27,839 of the 28,963 links join two flops on the same clock leaf (run
-order-01 made the order stage; the figure is release 1.2's). Each chain but chain 7 starts on a leaf whose clock arrival is
-near the mean. The chain map of the final netlist is
-``build/pnr/order/chains.txt``:
+that 27,883 of the 28,971 links join two flops on the same clock leaf. Each
+chain but chain 7 starts on a leaf whose clock arrival is near the mean. The
+chain map of the final netlist is ``build/pnr/order/chains.txt``:
 
 ======  ===============  ================  ==============================  ===========
 Chain   In               Out               Length and clock                Output
 ======  ===============  ================  ==============================  ===========
-0       ``scan_in[0]``   ``scan_out[0]``   3,622 flops on ``clk``          As shifted
-1       ``scan_in[1]``   ``scan_out[1]``   3,622 flops on ``clk``          As shifted
-2 to 6  ``scan_in[k]``   ``scan_out[k]``   3,621 flops on ``clk``          Inverted
-7       ``scan_in[7]``   ``scan_out[7]``   3,621 flops: 86 on ``pclk``,    Inverted
-                                           the lockup latch, then 3,535
+0       ``scan_in[0]``   ``scan_out[0]``   3,623 flops on ``clk``          Inverted
+1       ``scan_in[1]``   ``scan_out[1]``   3,623 flops on ``clk``          Inverted
+2 to 6  ``scan_in[k]``   ``scan_out[k]``   3,622 flops on ``clk``          As shifted
+7       ``scan_in[7]``   ``scan_out[7]``   3,622 flops: 86 on ``pclk``,    As shifted
+                                           the lockup latch, then 3,536
                                            on ``clk``
 ======  ===============  ================  ==============================  ===========
 
 The kit's scan flop passes SI to its output inverted, so a chain of odd
 length delivers the complement of what was shifted in. A full load takes
-3,622 shift cycles. The shift simulation of the final netlist in signoff-07
-moved 29,494 bits through the eight chains with no error.
+3,623 shift cycles. The shift simulation of the final netlist in signoff-08
+moved 29,502 bits through the eight chains with no error.
 
 To shift, set ``scan_en`` to 1 and run both ``clk`` and ``pclk`` at 100 MHz.
 The shift constraints make both clocks 10 ns from their own pins, in phase,
@@ -613,8 +621,8 @@ one shift clock. Chain 7
 passes from the APB flops to the core flops through a lockup latch
 (``DLLx1``, instance ``scan_lockup``) on ``pclk``, placed after the last APB
 flop. It is transparent while ``pclk`` is low, so it holds the last APB bit
-for half a shift period, and the core clock, whose tree is about 195 ps
-longer at SS, cannot race it.
+for half a shift period, and the core clock, whose registers' mean arrival
+is about 220 ps later than that of ``pclk`` at SS, cannot race it.
 
 Hold ``scan_en`` at 0 in functional use. It should change only between shift
 and capture, at the tester's pace. Sign-off holds it at 0 in functional mode
@@ -627,11 +635,12 @@ In shift mode every port has 4.0 ns of the 10 ns period outside the block,
 each way, with a minimum of 0, counted from the mean clock arrival as in
 functional mode. The APB ports, ``scan_in[7]`` and ``presetn`` are timed
 against ``pclk`` and the other ports against ``clk``. The drivers and loads
-are those of functional mode. In signoff-07 shift mode had +179.6 ps of setup
-slack at SS and +6.6 ps of hold slack at FF in the 1.1 GHz configuration, and
-+70.6 and +6.6 ps in the grade, whose crossing bound is 800 ps: the worst
-shift path is the APB request word into the core's read data, which both
-modes bound at one core period.
+are those of functional mode. In signoff-08 shift mode had +187.7 ps of setup
+slack at SS and +5.7 ps of hold slack at FF in the 1.1 GHz configuration, and
++78.7 and +5.7 ps in the grade, whose crossing bound is 800 ps. The worst
+shift path runs from the APB request address into the read data held for
+the APB side (``request_addr[0]`` to ``response_data[5]``), a crossing that
+both modes bound at one core period.
 
 Power
 -----
@@ -647,7 +656,7 @@ VDD    27, at x = 9.744 + 10.752 n um             12 a side, at y = 11.224 + 16.
 VSS    28, at x = 4.368 + 10.752 n um             13 a side, at y = 3.160 + 16.128 n um
 =====  =========================================  ====================================
 
-The power check of signoff-07 ran the testbench's sustained workload on the
+The power check of signoff-08 ran the testbench's sustained workload on the
 final netlist with extracted wires, once at each configuration's period (909
 and 800 ps), with the kit's typical libraries at 0.7 V and 25 C. The static
 drop was analysed at that power, with each configuration's stated memory
@@ -658,20 +667,20 @@ pins were not supplies in that analysis, and no drop was analysed at SS or FF.
 =================================  ========================  ========================
 Figure                             1.1 GHz, 909 ps           1.25 GHz grade, 800 ps
 =================================  ========================  ========================
-Power at the workload              117.4 mW at 0.7 V         132.8 mW at 0.7 V
+Power at the workload              117.9 mW at 0.7 V         133.3 mW at 0.7 V
 Of it in the memories              67.1 mW                   76.1 mW
-Of it in the clock network         9.22 mW                   10.46 mW
-Of it leakage                      1.56 mW                   1.56 mW
+Of it in the clock network         9.27 mW                   10.51 mW
+Of it leakage                      1.55 mW                   1.55 mW
 Mean supply current                168 mA                    190 mA
-Static drop, VDD                   1.54% (10.8 mV)           1.75% (12.3 mV)
-Static drop, VSS                   0.89% (6.2 mV)            1.01% (7.1 mV)
+Static drop, VDD                   1.54% (10.8 mV)           1.75% (12.2 mV)
+Static drop, VSS                   1.04% (7.3 mV)            1.18% (8.2 mV)
 =================================  ========================  ========================
 
 The drop at the top adds to the block's. If the top holds the drop from its
 supply to the block's cells to the same 2% per rail (14.0 mV at 0.7 V), its
-own grid may drop at most 0.25% (1.7 mV) on VDD and 0.99% (6.9 mV) on VSS at
-the M9 pins of each instance of the grade, and 0.46% (3.2 mV) and 1.11%
-(7.8 mV) for the 1.1 GHz part. The power, the current and the drop rest on the
+own grid may drop at most 0.25% (1.8 mV) on VDD and 0.82% (5.8 mV) on VSS at
+the M9 pins of each instance of the grade, and 0.46% (3.2 mV) and 0.96%
+(6.7 mV) for the 1.1 GHz part. The power, the current and the drop rest on the
 memories' stated power and are estimates.
 
 M7 reservation
@@ -704,18 +713,18 @@ edge, and the open ones at x = 0.048 + 0.192 n. Place each instance so that
 its open tracks fall on the tracks of your buses.
 
 The track report states the reservation and what the block has on M7. That
-of the design of version 1.2 reads::
+of the final design of signoff-08 reads::
 
     M7 track report of sibia_nr.def, written by scripts/check_m7_tracks.py
     Die 300.672 x 200.880 um; 4698 M7 tracks at x = 0.016 + 0.064 k um
     Reserved: every 3rd track from the west edge, 1566 tracks at x = 0.144 + 0.192 n um
     Routing blockages on reserved tracks: 1566 of 1566
-    M7 clock patches: 6, 0.192 um long
-    M7 clock vias: 5867, 316.818 um long
-    M7 clock wires: 3647, 16512.864 um long
-    M7 signal patches: 34, 1.094 um long
-    M7 signal vias: 11470, 619.380 um long
-    M7 signal wires: 6678, 38795.840 um long
+    M7 clock patches: 5, 0.160 um long
+    M7 clock vias: 5861, 316.494 um long
+    M7 clock wires: 3623, 16346.592 um long
+    M7 signal patches: 14, 0.448 um long
+    M7 signal vias: 10716, 578.664 um long
+    M7 signal wires: 6245, 35793.568 um long
     M7 supply vias: 57450, 3102.300 um long
     M7 supply wires: 9575, 2049.050 um long
     Shapes on reserved tracks: none
@@ -731,7 +740,7 @@ offending shape, with its net, its track and its box.
 Open points and weak margins
 ----------------------------
 
-Every check of signoff-07 passed in both configurations. These points passed
+Every check of signoff-08 passed in both configurations. These points passed
 with little margin, were checked only in part, or are left open:
 
 .. list-table::
@@ -741,23 +750,13 @@ with little margin, were checked only in part, or are left open:
    * - Point
      - Figure
      - What it means at the top
-   * - Release bars
-     - Passed in both configurations in run release-1.2 at commit 8803f67
-       (tag ``v1.2``): every project check passed, all 11 planted faults
-       failed their checks, and the record of signoff-07 matched.
-     - None.
-   * - Clock insertion
-     - The ``clk`` port registers are clocked 17.1 ps later at SS and 8.0 ps
-       later at FF than in release 1.1, 3 ps outside the target, and the
-       ``pclk`` ones 4.6 and 2.7 ps sooner (section Clocks, run tree-01).
-     - Rebalance the top's port registers to the new figures before taking
-       version 1.2.
    * - Hold at FF
-     - +6.6 ps worst, at the APB input ``apb_pwdata[0]`` with the specified
-       ``BUFx2_ASAP7_75t_L`` driver, in both modes and both configurations.
-       With an ideal edge at the pin every input keeps +5.7 ps or more
-       (``apb_pwdata[22]``, ``runs/port_hold.txt``), 1.3 ps less than on
-       the previous tree of signoff-05.
+     - +5.7 ps worst, in both modes and both configurations, on the scan
+       link from ``cfg_height[0]`` into the SI pin of ``reader_row[8]`` in
+       the aggregation. The worst input is ``apb_pwdata[0]``, +5.79 ps with
+       the specified ``BUFx2_ASAP7_75t_L`` driver. With an ideal edge at the
+       pin it keeps +5.03 ps, the least of every input
+       (``runs/port_hold.txt``).
      - No pin needs hold delay from the top, whatever drives it. The budgets
        allow each input to change from the moment the clock reaches the port
        registers.
@@ -767,30 +766,25 @@ with little margin, were checked only in part, or are left open:
        differed by 2.7 ps (run eco-01): 2.0 ps from the parasitics, 0.5 ps
        from loading both corners in one session and 0.2 ps between timers.
        At the five worst APB inputs, the flat top of ``make read_views``
-       reads hold 0.60 ps above the block's own check with the driver (run
-       apb-01).
+       reads hold 2.9 ps above the block's own check with the driver. The
+       top launches each input from the driven clock pin plus the model's
+       earliest clock tree path, 2.6 ps later than the block's check does.
      - Time the block flat with its SPEF at FF, and check hold inside it
-       again, before you rely on the 6.6 ps.
+       again, before you rely on the 5.7 ps.
    * - Views
      - Against flat timing of the netlist and SPEF in the same top, the
-       models read the inputs' hold within 0.52 ps, the outputs' setup up
-       to 1.19 ps better at SS, and the outputs' hold up to 3.05 ps better
-       (section Hand-off views, run apb-01). The SS figure is 0.19 ps outside
-       the 1 ps that was aimed for.
-     - Leave 1.2 ps of setup on the paths from the block's outputs at SS and
-       3 ps of hold, or time them flat.
-   * - Size and Vt
-     - The kept tree costs 5,748 more routed cells than the previous tree
-       (115,838), SLVT 10.1% against 6.9%, and 88 more hold buffers ahead of
-       memory inputs (402), from repairing the clock gates' scan enable pins
-       after the gates moved to their registers (run tree-01).
-     - None at the top; leakage is 1.56 mW against 1.47 mW.
+       models read the inputs' hold within 0.39 ps, the outputs' setup up
+       to 1.26 ps better at SS, and the outputs' hold up to 3.10 ps better
+       (section Hand-off views). The SS figure is 0.26 ps outside the 1 ps
+       that was aimed for.
+     - Leave 1.3 ps of setup on the paths from the block's outputs at SS and
+       3.1 ps of hold, or time them flat.
    * - Memories
      - Typical-only timing views, derated 10%, and stated power
      - The memory paths, the power, the current and the drop are estimates.
    * - DRC
      - Run on 131 of the 651 windows of 10 um that the sign-off command
-       draws. 0 markers in judged rules, 65,683 in 12 rules that stock blocks
+       draws. 0 markers in judged rules, 65,601 in 12 rules that stock blocks
        break too.
      - The rest of the block, the abutment with the top and the memories,
        empty in the GDS, are unchecked.

@@ -348,6 +348,16 @@ An entry of n/a means that the run did not reach or measure that figure.
      - n/a
      - n/a
      - n/a
+   * - `signoff-08`_
+     - 2026-12-23
+     - whole sign-off of the mended RTL in both configurations from a clean
+       checkout at 09fb47d; SIGNOFF PASS in both, record written
+     - +139.1 at 909 ps, +30.1 at 800 ps (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 20,460.4 (45.1% util.)
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -382,3 +392,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _release-1.2: release-1.2.rst
 .. _bench-02: bench-02.rst
 .. _ci-01: ci-01.rst
+.. _signoff-08: signoff-08.rst

@@ -59,21 +59,21 @@ core cycles and three ``pclk`` cycles after the core leaves reset.
 Results
 -------
 
-=====================  ======================================================  =============================
-Run                    Release 1.2's RTL (df6144b)                             Mended RTL (a866f6c)
-=====================  ======================================================  =============================
-``test=tall,           ``BENCH FAIL tall_4088: stripe 0 row 4076 beat 4 ...    BENCH PASS, 4,088 rows
-height=4088``          tdata 0042001a00300276, seen ... 0041001a00300276``     match, cycle 659,522
-``test=tall,           ``BENCH FAIL tall_4092: stripe 0 row 4076 beat 1 ...    BENCH PASS, 4,092 rows
-height=4092``          03e40177009101f2, seen ... 03e40177009101f1``           match, cycle 660,162
-``test=enable_clear``  ``s_axis_tready high at cycle 4825, edge 1 after the    BENCH PASS, 5.8 s
-                       last beat of stripe 0, with CTRL.ENABLE clear``
-                       (cycle 5448 at 800 ps)
-``test=reset_write``   ``write of 1 to 004, 0 idle pclk cycles, rst_n low 4    BENCH PASS, 216 trials, the
-                       clk cycles from 0.00 ns: the write ended OKAY,          access after each reset 6
-                       expected PSLVERR`` (both periods)                       ``pclk`` cycles at most
-Other 9 runs           pass                                                    pass
-=====================  ======================================================  =============================
+===========================  ======================================================  =============================
+Run                          Release 1.2's RTL (df6144b)                             Mended RTL (a866f6c)
+===========================  ======================================================  =============================
+``test=tall,height=4088``    ``BENCH FAIL tall_4088: stripe 0 row 4076 beat 4 ...    BENCH PASS, 4,088 rows
+                             tdata 0042001a00300276, seen ... 0041001a00300276``     match, cycle 659,522
+``test=tall,height=4092``    ``BENCH FAIL tall_4092: stripe 0 row 4076 beat 1 ...    BENCH PASS, 4,092 rows
+                             03e40177009101f2, seen ... 03e40177009101f1``           match, cycle 660,162
+``test=enable_clear``        ``s_axis_tready high at cycle 4825, edge 1 after the    BENCH PASS, 5.8 s
+                             last beat of stripe 0, with CTRL.ENABLE clear``
+                             (cycle 5448 at 800 ps)
+``test=reset_write``         ``write of 1 to 004, 0 idle pclk cycles, rst_n low 4    BENCH PASS, 216 trials, the
+                             clk cycles from 0.00 ns: the write ended OKAY,          access after each reset 6
+                             expected PSLVERR`` (both periods)                       ``pclk`` cycles at most
+Other 9 runs                 pass                                                    pass
+===========================  ======================================================  =============================
 
 The tall runs' failures on release 1.2's RTL are at 909 ps, from a build of the
 bench by itself (about 55 s a run); at 800 ps they fail on the same beats.

@@ -106,3 +106,7 @@ What stays open
 * The run with the release bars has not been made on this layout; version
   1.2 stays the last release.
 * The hold margin is 0.9 ps smaller than version 1.2's, on a scan link.
+* After this run, the testbench's enable_clear run shares two tasks that
+  start and finish a stream with the other runs; no check changed. The bench
+  check passed 15 of 15 at 909 and 800 ps and coverage passed again on it,
+  but no whole sign-off has run on that commit.

@@ -113,7 +113,9 @@ rtl_checks:
 # The source checks run beside the layout checks, two jobs of four threads.
 # Every check runs even when an earlier one fails, but those that need the
 # placed design are counted as failed without running once placement fails.
-CI_CHECKS = place equivalence early check_floorplan
+# The four-state bench run goes first, because the sign-off command's bench
+# reads unknown and undriven nets as 0.
+CI_CHECKS = sim place equivalence early check_floorplan
 CI_NEEDS_PLACE = equivalence early check_floorplan
 
 ci:

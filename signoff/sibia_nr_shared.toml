@@ -172,6 +172,13 @@ says = "vt_share: FAIL"
 needs = ["build/pnr/final.def"]
 release = true
 
+# The sign-off command's bench reads an undriven net as 0, so only the
+# four-state run shows the busy flag's lost driver, as an unknown BUSY.
+[[fault]]
+patch = "tests/faults/write_busy_undriven.patch"
+command = "make sim"
+says = "BENCH FAIL read of 008 returned 0000000X"
+
 [[fault]]
 patch = "tests/faults/output_valid_reset.patch"
 command = "make sim"

@@ -39,7 +39,7 @@ PLACED_DEF ?= $(PNR_DIR)/place/$(TOP).def
 PLACED_NETLIST ?= $(PNR_DIR)/place/$(TOP).v
 EQ_NETLIST = $(PLACED_NETLIST)
 
-.PHONY: all model cases sim synth units equivalence early rtl_checks ci signoff clean FORCE
+.PHONY: all model cases sim proof_busy synth units equivalence early rtl_checks ci signoff clean FORCE
 all: synth
 
 # Content stamps
@@ -73,6 +73,13 @@ sim: $(SIM_DIR)/bench.log
 
 $(SIM_CELLS): scripts/sim_cells.sh
 	scripts/sim_cells.sh
+
+# Proof that the line buffer's busy term is never the only one high
+PROOF_DIR = build/proofs
+
+proof_busy:
+	mkdir -p $(PROOF_DIR)
+	cd tests/proofs && sby -f -d ../../$(PROOF_DIR)/front_busy front_busy.sby
 
 # Synthesis
 synth: $(NETLIST)
@@ -148,7 +155,7 @@ ci:
 
 # Project checks beside the sign-off command
 # The scan shift runs on the final netlist, with its hold and tree buffers.
-SIGNOFF_SCRIPTS = scan_sim_final sim toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report port_hold
+SIGNOFF_SCRIPTS = scan_sim_final sim proof_busy toggle_coverage vt_share check_final_floorplan check_m7_tracks clock_report port_hold
 SCRIPTS_DIR = build/signoff_scripts
 
 SIGNOFF_POWER = build/signoff/$(TOP)/power/instances.tsv

@@ -180,6 +180,11 @@ command = "make sim"
 says = "BENCH FAIL read of 008 returned 0000000X"
 
 [[fault]]
+patch = "tests/faults/take_end_pending.patch"
+command = "make proof_busy"
+says = "failed assertion front_busy.l_busy"
+
+[[fault]]
 patch = "tests/faults/output_valid_reset.patch"
 command = "make sim"
 says = "unknown stream control"

@@ -358,6 +358,18 @@ An entry of n/a means that the run did not reach or measure that figure.
      - 0
      - 0 (router)
      - 20,460.4 (45.1% util.)
+   * - `mutants-04`_
+     - 2026-12-24
+     - RTL testbench: the line buffer's busy flag left undriven, passing the
+       two-state bench and failing all 11 four-state runs; four-state run
+       added to CI, fault planted and caught; proof that the term held at 0
+       changes no output
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _bench-01: bench-01.rst
 .. _place-01: place-01.rst
@@ -393,3 +405,4 @@ An entry of n/a means that the run did not reach or measure that figure.
 .. _bench-02: bench-02.rst
 .. _ci-01: ci-01.rst
 .. _signoff-08: signoff-08.rst
+.. _mutants-04: mutants-04.rst
